@@ -55,8 +55,10 @@ set_input_delay {*}[at_mean_arrival clk]      -min 0.0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival axi_aclk] -max 0.0 [get_ports axi_aresetn]
 set_input_delay {*}[at_mean_arrival axi_aclk] -min 0.0 [get_ports axi_aresetn]
 
-# rst_n and axi_aresetn are asynchronous. In shift the synchronizers are
-# bypassed, so the bound covers the reset tree to every flop and has no hold.
-set_max_delay 7.27 -ignore_clock_latency -from [get_ports {rst_n axi_aresetn}]
-# Same reason as the bound above.
+# In shift the synchronizers are bypassed and each reset drives its whole
+# tree. The tester takes the shift input budget of 16 ns, so the tree has
+# the remaining 24 ns of the 40 ns period.
+set_max_delay 24.0 -ignore_clock_latency -from [get_ports {rst_n axi_aresetn}]
+# The tester holds both resets steady while the shift clock runs, so their
+# removal is not timed.
 set_false_path -hold -from [get_ports {rst_n axi_aresetn}]

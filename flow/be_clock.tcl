@@ -117,7 +117,6 @@ proc latest_below {pin} {
 
 # Delays a load by a chain of buffers placed at the load
 proc pad_load {pin count} {
-    set block [ord::get_db_block]
     lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     for {set i 0} {$i < $count} {incr i} {
@@ -175,8 +174,36 @@ proc place_buffer {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-# A buffer at each macro's clock pins, a buffer for each column of macros
-# and one at the clock's root. Long wires get repeaters afterwards.
+# Centre of the free column nearest to x that crosses every macro row: the
+# west column or a channel between two columns of macros
+proc nearest_corridor {x} {
+    set block [ord::get_db_block]
+    set edges {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            dict set edges [$box xMin] [$box xMax]
+        }
+    }
+    set starts [lsort -integer [dict keys $edges]]
+    set corridors [list [expr {([[$block getCoreArea] xMin] + [lindex $starts 0]) / 2}]]
+    for {set i 1} {$i < [llength $starts]} {incr i} {
+        set previous_end [dict get $edges [lindex $starts [expr {$i - 1}]]]
+        lappend corridors [expr {($previous_end + [lindex $starts $i]) / 2}]
+    }
+    set best [lindex $corridors 0]
+    foreach corridor $corridors {
+        if {abs($corridor - $x) < abs($best - $x)} {
+            set best $corridor
+        }
+    }
+    return $best
+}
+
+# A buffer at each macro's clock pins, one for each column of macros and one
+# on the clock's root net, which tap_macro_branch moves later. A column's
+# buffer stands in the nearest free column, so that its net crosses the
+# macro rows there rather than over the macros.
 proc macro_branch {clock} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::branch_cell]
@@ -232,7 +259,7 @@ proc macro_branch {clock} {
             place_buffer $leaf $leaf_x $leaf_y
             lappend y_values $leaf_y
         }
-        place_buffer $column $leaf_x [mean $y_values]
+        place_buffer $column [nearest_corridor $leaf_x] [mean $y_values]
     }
     return ${clock}_macro
 }
@@ -405,10 +432,42 @@ proc split_by_place {entries size} {
                    [split_by_place [lrange $sorted $half end] $size]]
 }
 
+# Region of a point: the west column, or the band between two macro rows
+# east of it, counted from the south
+proc macro_band {x y} {
+    if {$x < $::band_west} {
+        return west
+    }
+    set band 0
+    foreach top $::band_tops {
+        if {$y >= $top} {
+            incr band
+        }
+    }
+    return $band
+}
+
+proc find_macro_bands {} {
+    set block [ord::get_db_block]
+    set ::band_west [[$block getCoreArea] xMax]
+    set tops {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            set ::band_west [expr {min($::band_west, [$box xMin])}]
+            dict set tops [$box yMax] 1
+        }
+    }
+    set ::band_tops [lsort -integer [dict keys $tops]]
+}
+
 # Gives every group of nearby registers of a clock gate its own copy of the
-# gate, so that no gate sits far above its registers in the tree.
+# gate, so that no gate sits far above its registers in the tree. A group
+# never spans a macro row, since a clock wire across one is routed round
+# through a channel or the west column.
 proc clone_clock_gates {clock size} {
     set block [ord::get_db_block]
+    find_macro_bands
     set clones 0
     foreach pin [net_loads [clock_root_net $clock]] {
         if {[get_property $pin is_register_clock] || [is_macro_pin $pin]} {
@@ -425,14 +484,17 @@ proc clone_clock_gates {clock size} {
         if {$output eq ""} {
             continue
         }
-        set entries {}
+        set bands {}
         foreach load [[$output getNet] getITerms] {
             if {[$load isInputSignal]} {
                 lassign [$load getAvgXY] found x y
-                lappend entries [list $load $x $y]
+                dict lappend bands [macro_band $x $y] [list $load $x $y]
             }
         }
-        set groups [split_by_place $entries $size]
+        set groups {}
+        dict for {band entries} $bands {
+            set groups [concat $groups [split_by_place $entries $size]]
+        }
         foreach group $groups {
             set x [expr {round([mean [lmap entry $group {lindex $entry 1}]])}]
             set y [expr {round([mean [lmap entry $group {lindex $entry 2}]])}]
@@ -501,9 +563,9 @@ proc ungated_tree_nets {clock excluded} {
 }
 
 # Moves the branch buffer to the tree net that, with the branch's own delay,
-# reaches the macros closest to the target without passing it, preferring
-# nets driven near the macros. The branch delay changes with the move, so
-# the choice is repeated until it settles.
+# brings the latest macro closest to the target without passing it,
+# preferring nets driven near the macros. The branch delay changes with the
+# move, so the choice is repeated until it settles.
 proc tap_macro_branch {clock branch target} {
     set buffer [sta::sta_to_db_inst [get_cells $branch]]
     set input [$buffer findITerm A]
@@ -514,7 +576,7 @@ proc tap_macro_branch {clock branch target} {
 
     set tapped ""
     for {set round 0} {$round < 4} {incr round} {
-        set branch_delay [expr {[mean [late_arrivals [macro_clock_pins]]] - \
+        set branch_delay [expr {[tcl::mathfunc::max {*}[late_arrivals [macro_clock_pins]]] - \
                                     [get_property [get_pins $branch/A] arrival_max_rise]}]
         set best {}
         foreach candidate $candidates {
@@ -551,6 +613,7 @@ proc pad_towards {pin sinks target} {
     foreach fraction {0.8 1.0} {
         set shortfall [expr {$target - [mean [late_arrivals $sinks]]}]
         set count [expr {int($fraction * $shortfall / $::pad_step)}]
+        puts [format "%.3f ns short of the target, %d pads" $shortfall [expr {max(0, $count)}]]
         if {$count > 0} {
             pad_load $pin $count
         }

@@ -44,13 +44,17 @@ puts "macro clock pins detached: $macro_pin_count"
 
 # A gate drives up to 512 registers spread over 800 um. Its clock pin then
 # arrived up to 2.5 ns ahead of them, and its enable lost that much of the
-# cycle. Each group of 16 nearby registers gets its own copy of its gate.
+# cycle. Each group of 16 nearby registers gets its own copy of its gate,
+# legalized before the tree is built. Groups are formed within one band,
+# because the copy of a group that spans a macro row lands over the macros
+# and is legalized far from its registers.
 set gate_group 16
 set clones 0
 foreach clock $clocks {
     incr clones [clone_clock_gates $clock $gate_group]
 }
 puts "clock gate copies: $clones"
+detailed_placement
 
 # The Liberty fanout limit of 8 binds the leaves, so the clustering size and
 # the root's buffer distance are given as flags. Dummy loads are left out
@@ -123,9 +127,9 @@ set macro_offset 0.5
 
 macro_branch clk
 estimate_parasitics -placement
-balance_macro_leaves
 set macro_target [expr {[median [late_arrivals [register_clock_pins clk]]] - $macro_offset}]
 tap_macro_branch clk clkbuf_clk_macro $macro_target
+balance_macro_leaves
 pad_towards [get_pins clkbuf_clk_macro/A] [macro_clock_pins] $macro_target
 puts "clock pads with the macro branch: $pad_count"
 
@@ -155,6 +159,13 @@ report_stage "after repair_design"
 
 repair_timing -setup -repair_tns 100 -max_iterations 300
 report_stage "after repair_timing -setup"
+
+set removed [remove_rebuffer_chains]
+if {$removed} {
+    report_stage "after removing $removed chained rebuffer cells"
+    repair_timing -setup -repair_tns 100 -max_iterations 300
+    report_stage "after repair_timing -setup, round 2"
+}
 
 # A hold margin of 0.03 ns was used up by sign-off, so 0.1 ns is kept here.
 repair_timing -hold -hold_margin 0.1

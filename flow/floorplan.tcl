@@ -102,6 +102,21 @@ foreach {group y orient} $rows {
 # Keep-outs
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
+# Every north-south wire that crosses a macro row east of the west column
+# takes a channel between two banks, since the macros block Metal1 to
+# Metal4. The channels are kept free of cells over the whole height of the
+# row and its keep-outs.
+set channels 0
+dict for {group banks} $macros {
+    set boxes [lmap bank [lsort -integer [dict keys $banks]] {[dict get $banks $bank] getBBox}]
+    foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] {
+        odb::dbBlockage_create $block [$west xMax] [expr {[$west yMin] - [dbu $halo_y]}] \
+            [$east xMin] [expr {[$west yMax] + [dbu $halo_y]}]
+        incr channels
+    }
+}
+puts "channel blockages: $channels"
+
 # ----------------------------------------------------------------------------
 # Macro legality
 # ----------------------------------------------------------------------------

@@ -53,3 +53,31 @@ proc check_constraints {mode} {
 proc set_rc {} {
     source $::platform_dir/setRC.tcl
 }
+
+# repair_timing can string dozens of rebuffer cells one after another on a
+# side path and then fail on it (28 of sg13g2_buf_1, 3 ns, on run 16).
+# Every rebuffer cell that drives only another one is taken out, so that
+# the next repair starts from the plain wire.
+proc remove_rebuffer_chains {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set output [$inst findITerm X]
+        if {![string match rebuffer* [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    # An empty list would strip every buffer, the clock tree's too
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+    return [llength $names]
+}

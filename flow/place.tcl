@@ -113,6 +113,17 @@ report_stage "after repair_design at 0.75 ns"
 repair_timing -setup -repair_tns 100 -max_iterations 500
 report_stage "after repair_timing -setup"
 
+for {set round 1} {$round <= 2} {incr round} {
+    set removed [remove_rebuffer_chains]
+    if {!$removed} {
+        break
+    }
+    report_stage "after removing $removed chained rebuffer cells"
+    repair_design
+    repair_timing -setup -repair_tns 100 -max_iterations 500
+    report_stage "after repair_timing -setup, round [expr {$round + 1}]"
+}
+
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------

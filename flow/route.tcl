@@ -78,14 +78,60 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# The dispatch band west of the shot buffer's first bank stays above
-# capacity by a few tracks in places. A trial on the run-14 placement
-# still had 4,514 overflows of 3.3 million resources after fifty passes
-# of about a minute each, so ten passes are allowed and detailed routing
-# is left the rest.
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $report_dir/route_congestion.rpt -verbose
+# Overflow left after ten extra passes is passed on to detailed routing and
+# counted in the report.
+global_route -allow_congestion -congestion_iterations 10 \
+    -congestion_report_file $report_dir/route_congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Repair with global-route parasitics
+# ----------------------------------------------------------------------------
+
+set stage_report $report_dir/route_global_stages.txt
+file delete $stage_report
+proc report_stage {title} {
+    set handle [open $::stage_report a]
+    puts $handle $title
+    foreach corner {slow fast} {
+        puts $handle [format "  %-4s wns %7.2f ns  tns %9.1f ns  hold %6.2f ns  hold tns %8.1f ns" $corner \
+            [corner_slack $corner max] [corner_tns $corner max] \
+            [corner_slack $corner min] [corner_tns $corner min]]
+    }
+    puts $handle [format "  cells %d" [llength [get_cells *]]]
+    close $handle
+}
+
+# Routed wires gave the reset tree 2.1 ns of slew and the macro data pins
+# 1 ns of hold miss on run 14, where nothing was repaired after this stage.
+estimate_parasitics -global_routing
+report_stage "after global routing"
+
+unset_case_analysis [get_ports scan_en]
+set_max_transition 0.75 [current_design]
+repair_design
+report_stage "after repair_design"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_design.rpt
 
 estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_iterations 300
+report_stage "after repair_timing -setup"
+
+set removed [remove_rebuffer_chains]
+if {$removed} {
+    report_stage "after removing $removed chained rebuffer cells"
+    repair_timing -setup -repair_tns 100 -max_iterations 300
+    report_stage "after repair_timing -setup, round 2"
+}
+repair_timing -hold -hold_margin 0.1
+report_stage "after repair_timing -hold"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_timing.rpt
+
+estimate_parasitics -global_routing
+report_stage "after detailed_placement"
 set report $report_dir/route_global_timing.txt
 report_tns > $report
 report_wns >> $report
@@ -95,5 +141,17 @@ foreach corner {slow fast} {
     report_checks -path_delay max -scenes $corner -group_path_count 5 -endpoint_path_count 1 -format summary >> $report
     report_checks -path_delay min -scenes $corner -group_path_count 5 -endpoint_path_count 1 -format summary >> $report
 }
+
+# Antennas are repaired after detailed routing. On run 14, repair here
+# rerouted its nets globally with the overflow passes again and had not
+# ended after 20 minutes.
+
+set report $report_dir/route_global.txt
+set handle [open $report w]
+puts $handle "macro diodes $diodes"
+set congestion [open $report_dir/route_congestion.rpt]
+puts $handle "global route cells left overflowed [regexp -all {violation type} [read $congestion]]"
+close $congestion
+close $handle
 
 write_db $out_dir/route_global.odb

@@ -12,20 +12,25 @@ read_constraints func
 set_rc
 set_routing_layers -signal $min_route-$max_route
 
-# Antennas are only counted in this pass. On the run-14 tree the repair
-# inserted 224 diodes for 268 violations before detailed routing, and the
-# incremental global route that follows had not ended after 20 minutes.
-
-# The router's iterations are capped so that a pass with violations left
-# still ends, with its markers counted below. Its first pass on the
-# run-14 tree took about 20 minutes.
+# The router's passes are capped, so that a run whose violations stop
+# falling still ends, with its markers counted below. On run 14 the first
+# pass took about 20 minutes and the later ones under 10.
 set drt_flags [list \
     -output_drc $report_dir/route_drc.rpt \
     -output_maze $out_dir/route_maze.log \
-    -droute_end_iter 4 \
+    -droute_end_iter 30 \
     -verbose 1]
 detailed_route {*}$drt_flags
 
+# A diode added after detailed routing needs another routing pass
+for {set round 1} {$round <= 2} {incr round} {
+    check_antennas -report_file $report_dir/route_antennas.txt
+    if {![ant::antenna_violation_count]} {
+        break
+    }
+    repair_antennas sg13g2_antennanp
+    detailed_route {*}$drt_flags
+}
 check_antennas -report_file $report_dir/route_antennas.txt
 
 # ----------------------------------------------------------------------------
@@ -36,6 +41,13 @@ set report $report_dir/route.txt
 set handle [open $report w]
 puts $handle "router violations [drt::detailed_route_num_drvs]"
 puts $handle "antenna violations [ant::antenna_violation_count]"
+set length 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        incr length [[$net getWire] getLength]
+    }
+}
+puts $handle [format "signal wire length %.0f um" [ord::dbu_to_microns $length]]
 close $handle
 report_design_area >> $report
 

@@ -53,9 +53,10 @@ set abc_delay_ps 4900
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline, derived in the run record "Floorplan of leerfish_spl", section 1
-set die_width     3024.00
-set die_height    2016.00
+# Outline from the frozen RTL, derived in the run record "Floorplan of
+# leerfish_spl", section 1
+set die_width     3092.16
+set die_height    2061.36
 set core_margin_x 20.16
 set core_margin_y 22.68
 set target_util   0.46
@@ -63,7 +64,7 @@ set target_util   0.46
 # Macro rows, bands and keep-outs
 set macro_width   702.83
 set macro_height  136.97
-set channel_width 60.00
+set channel_width 150.00
 set back_gap      40.00
 set shot_band     180.00
 set halo_x        30.00

@@ -5,6 +5,15 @@
 include = "signoff/leerfish_spl.limits.toml"
 design  = "design.json"
 
+# A flat block of 80,000 placed cells: every tool gets four times its stock
+# time-out
+patience = 4
+
+# axi_aclk enters on its own port as clk divided by two, in a fixed phase
+# with it, so every path between the two clocks is timed and their trees are
+# balanced to each other.
+related_clocks = [["axi_aclk", "clk"]]
+
 # Flow folder, build/flow unless given with -D flow=FOLDER
 [vars]
 flow = "build/flow"
@@ -34,6 +43,38 @@ sdc  = ["constraints/shift.sdc"]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # ------------------------------------------------------------------------------
+# Reset crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage1"]
+modes  = ["func"]
+reason = "asynchronous core reset, asserted at once and released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axi_aresetn"]
+to     = ["u_axi_reset_sync.stage1"]
+modes  = ["func"]
+reason = "asynchronous AXI reset, asserted at once and released through two flops"
+
+# ------------------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are word-aligned, so the byte offset within a word is ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "no register has a field in bits 31 to 28, which read as zero and ignore writes"
+
+# ------------------------------------------------------------------------------
 # Scan, added after synthesis
 # ------------------------------------------------------------------------------
 
@@ -52,7 +93,7 @@ reason = "scan chains are stitched after placement"
 # writes the same points to build/flow/taps.toml, and the flow stops if the
 # two lists differ.
 [power]
-sources.VDD = [["TopMetal2", 504.00, 2006.06], ["TopMetal2", 1512.00, 2006.06], ["TopMetal2", 2520.00, 2006.06],
-               ["TopMetal2", 1008.00, 8.68], ["TopMetal2", 2016.00, 8.68]]
-sources.VSS = [["TopMetal2", 1008.00, 1999.06], ["TopMetal2", 2016.00, 1999.06], ["TopMetal2", 504.00, 15.68],
-               ["TopMetal2", 1512.00, 15.68], ["TopMetal2", 2520.00, 15.68]]
+sources.VDD = [["TopMetal2", 515.36, 2051.42], ["TopMetal2", 1546.08, 2051.42], ["TopMetal2", 2576.80, 2051.42],
+               ["TopMetal2", 1030.72, 8.68], ["TopMetal2", 2061.44, 8.68]]
+sources.VSS = [["TopMetal2", 1030.72, 2044.42], ["TopMetal2", 2061.44, 2044.42], ["TopMetal2", 515.36, 15.68],
+               ["TopMetal2", 1546.08, 15.68], ["TopMetal2", 2576.80, 15.68]]
