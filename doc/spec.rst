@@ -448,14 +448,15 @@ only through their wrappers.
 ============
 
 The outline is a 3:2 rectangle at 46% utilization (cells, taps and macros
-over the core), fixed at RTL freeze. Derived from the placed design, it is
-3024.00 um by 2016.00 um, with a core of 2983.68 um by 1970.64 um. The 15
+over the core), fixed at RTL freeze. Derived from the placed design of the
+frozen RTL, it is 3092.16 um by 2061.36 um, with a core of 3051.84 um by
+2014.74 um. The 15
 macros (702.83 um by 136.97 um, all signal pins on one long edge in
 Metal2) stand in five rows of three, flush with the east core edge. From north to south the rows are
 lane 0, lane 1, shot buffer, lane 2 and lane 3. Each macro is R0 or MX so
-that its pin edge faces its logic band. Channels of at least 40 um between
-the macros of a row carry wires between the bands. A macro-free column of
-about 750 um at the west holds the shot pins at mid-height, the input and
+that its pin edge faces its logic band. Channels of 150 um between the
+macros of a row, kept free of cells, carry wires between the bands. A
+macro-free column of about 610 um at the west holds the shot pins at mid-height, the input and
 buffer-write logic and the feedthrough. Its first register stage stands at
 about a quarter of the height from the north edge and its second at about
 three quarters. The AXI pins, the AXI slave and the register file are at

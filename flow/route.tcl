@@ -71,12 +71,16 @@ check_placement -verbose
 # Global routing
 # ----------------------------------------------------------------------------
 
-# Metal2 and Metal3 carry the pin access of the dense rows, so they keep the
-# larger share of their tracks free for detailed routing.
+# Metal2 carries the pin access of the dense rows, so it keeps most of its
+# tracks free for detailed routing. A net that crosses a macro row runs
+# east-west along the row's edge or over the macros to a channel, so the
+# horizontal layers keep more. With 0.50 on Metal3 and 0.15 on Metal5, run
+# 16's global route left 2,464 overflows, 1,636 of them nets pushed
+# straight over the macros. With 0.35 and 0, it left 30.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.00
 
 # Overflow left after ten extra passes is passed on to detailed routing and
 # counted in the report.

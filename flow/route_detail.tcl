@@ -14,20 +14,18 @@ set_routing_layers -signal $min_route-$max_route
 
 # The router's passes are capped, so that a run whose violations stop
 # falling still ends, with its markers counted below. On run 14 the first
-# pass took about 20 minutes and the later ones under 10.
+# three passes took 13 to 16 minutes each, and the fifth under 3.
 set drt_flags [list \
     -output_drc $report_dir/route_drc.rpt \
     -output_maze $out_dir/route_maze.log \
-    -droute_end_iter 30 \
+    -droute_end_iter 10 \
     -verbose 1]
 detailed_route {*}$drt_flags
 
-# A diode added after detailed routing needs another routing pass
-for {set round 1} {$round <= 2} {incr round} {
-    check_antennas -report_file $report_dir/route_antennas.txt
-    if {![ant::antenna_violation_count]} {
-        break
-    }
+# A diode added after detailed routing needs another routing pass, so
+# one round of repair is made
+check_antennas
+if {[ant::antenna_violation_count]} {
     repair_antennas sg13g2_antennanp
     detailed_route {*}$drt_flags
 }

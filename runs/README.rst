@@ -35,16 +35,19 @@ Run  Stage reached               WNS (ns)  TNS (ns)   Hold   Overflow  DRC    Ce
 13   placement                   -1.02     -278       -0.47  ..        ..     1.39        48.2%        Runs 11 to 15
 14   placement                   -0.52     -25        -0.53  ..        ..     1.39        48.2%        Runs 11 to 15
 15   placement                   -1.21     -659       -0.53  ..        ..     ..          ..           Runs 11 to 15
+16   placement                   -0.90     -44        -0.40  ..        ..     1.39        46.1%        Runs 16 and 17
+17   placement                   -0.12     -10        -0.40  ..        ..     1.39        46.1%        Runs 16 and 17
 ===  ==========================  ========  =========  =====  ========  =====  ==========  ===========  ============
 
 Each run used the RTL as it stood at the time, except runs 6 and 7,
-which took the netlist of run 5. Runs 2 to 8 had the outline of
-2937.60 um by 1958.40 um, and runs 9 and later the outline of
-3024.00 um by 2016.00 um, that the floorplan record derives. Runs 7 and
-later include ``repair_timing``, and run 7 was not legalized. No run has
-reached global routing (a trial on run 8 was stopped after 30 minutes), so
-overflow and DRC counts are not known yet. The cell area counts placed
-standard cells without the macros.
+which took the netlist of run 5, and runs 16 and 17, which took the
+frozen RTL of run 14. Runs 2 to 8 had the outline of 2937.60 um by
+1958.40 um, runs 9 to 15 the outline of 3024.00 um by 2016.00 um, and
+runs 16 and later the outline of 3092.16 um by 2061.36 um that the
+floorplan record derives from the frozen RTL. Runs 7 and later include
+``repair_timing``, and run 7 was not legalized. The cell area counts
+placed standard cells without the macros. The back-end stages of the runs
+that reached them are listed in section 2.
 
 2 Records
 =========

@@ -42,7 +42,14 @@ fills to 46.3%.
 The first estimate of 2.62 mm by 1.75 mm assumed about 0.66 mm2 of
 standard cells. The RTL needs 1.11 mm2 before placement and 1.28 mm2
 after repair, so the die grew by 15% in each direction. The outline is
-fixed at RTL freeze and must be derived again from the frozen netlist.
+fixed at RTL freeze and is derived again from the frozen netlist below.
+
+The RTL was frozen at run 14, whose placed design holds 1,385,545 um2
+of standard cells beside 1,443,999 um2 of macros, 2,829,544 um2 in all.
+At 46% the core must hold 6,151,200 um2. A 3:2 die of 3092.16 um by
+2061.36 um, on the 0.48 um and 0.42 um grids and with the same margins,
+gives a core of 3051.84 um by 2014.74 um (533 rows), which run 17's
+placed design fills to 46.1%. This outline is fixed from run 16 on.
 
 2 Macro rows and bands
 ======================
@@ -54,29 +61,29 @@ following table (north to south, y of the lower edge).
 ===========  =========  ===========  =======================================
 Row          y (um)     Orientation  Pin edge faces
 ===========  =========  ===========  =======================================
-lane 0       1795.50    R0           south, band of lanes 0 and 1
-lane 1       1156.68    MX           north, band of lanes 0 and 1
-shot buffer  979.02     R0           south, dispatch band
-lane 2       665.28     R0           south, band of lanes 2 and 3
+lane 0       1897.56    R0           south, band of lanes 0 and 1
+lane 1       1209.60    MX           north, band of lanes 0 and 1
+shot buffer  1031.94    R0           south, dispatch band
+lane 2       714.42     R0           south, band of lanes 2 and 3
 lane 3       22.68      MX           north, band of lanes 2 and 3
 ===========  =========  ===========  =======================================
 
-The core height of 1912.68 um is shared out as five macro rows of
+The core height of 2014.74 um is shared out as five macro rows of
 136.97 um, a gap of 40 um between the backs of the lane 1 and shot buffer
-rows, a dispatch band of 180 um, and two lane bands of 503.9 um each. A
+rows, a dispatch band of 180 um, and two lane bands of about 555 um each. A
 lane band holds two lanes, one above the other, and each lane's piece pins
 stand on the east edge at the middle of its half of the band.
 
 Within a row, bank 0 is at the west, bank 1 in the middle and bank 2 at
-the east end, with channels of 60 um between them. Bank 0 holds bits
+the east end, with channels of 150 um between them. Bank 0 holds bits
 [31:0] of a shot or held entry (x and the low byte of y), which the grid
 and cut logic at the west end of the band use first. Bank 2 holds height,
 dose code and flags, which the weight multiplier and the piece output
 register at the east end use, next to the piece pins. The same order in
 the shot buffer row keeps each bit above and below its lane logic.
 
-The macros' west edge is at x = 687.84 um. With the keep-out of 30 um, the
-macro-free west column is 637.7 um wide. It holds the shot pins at
+The macros' west edge is at x = 662.88 um. With the keep-out of 30 um, the
+macro-free west column is 612.7 um wide. It holds the shot pins at
 mid-height, the input register and buffer-write logic, the feedthrough,
 the register file and the AXI slave. It is wider than the planned 400 um
 only because the logic is larger than planned.
@@ -85,9 +92,20 @@ only because the logic is larger than planned.
 ===========
 
 Rows are cut around every macro by 30 um east and west and 10 um north
-and south. The east-west keep-out equals half the channel, so the
-channels carry wires and no cells. The global placer treats the cut rows
-as blocked.
+and south. A placement blockage covers each channel over the height of
+its macro row and the row's keep-outs, so the channels carry wires and no
+cells. The global placer treats the cut rows as blocked.
+
+The macros block Metal1 to Metal4, so a north-south wire that crosses a
+macro row east of the west column takes a channel on Metal2 or Metal4.
+On run 14's global route, 503 signal nets crossed the lane 2 row, 311 the
+shot buffer row and 299 the lane 1 row, among them the dispatch band's
+records and the register file's fields on their way to the lanes.
+Two channels of 60 um offer about 500 tracks on those layers before the
+global router's adjustments (0.65 on Metal2, 0.15 on Metal4), which leave
+about 300. The global route of run 14 overflowed by 4,977 resources at the
+channels' mouths and in the dispatch band. Channels of 150 um give about
+750 tracks after adjustment, and take 90 um from the west column.
 
 4 Pins
 ======
@@ -99,12 +117,12 @@ are listed in the following table.
 =================================  ======  ==============================
 Pins                               Edge    Place (um)
 =================================  ======  ==============================
-``shot_valid``, ``shot_ready``,    west    y 938.3 to 1019.8, centred at
+``shot_valid``, ``shot_ready``,    west    y 989.5 to 1071.0, centred at
 ``shot_data``                              mid-height
-``piece_*`` of lane 0              east    y 1628.3 to 1716.5
-``piece_*`` of lane 1              east    y 1376.3 to 1464.5
-``piece_*`` of lane 2              east    y 493.5 to 581.7
-``piece_*`` of lane 3              east    y 241.5 to 329.7
+``piece_*`` of lane 0              east    y 1717.8 to 1806.0
+``piece_*`` of lane 1              east    y 1440.2 to 1528.4
+``piece_*`` of lane 2              east    y 531.7 to 619.9
+``piece_*`` of lane 3              east    y 254.1 to 342.3
 ``pchk_in_*``                      north   x 138.2 to 261.1
 ``pchk_out_*``                     south   x 138.2 to 261.1, bit by bit
                                            under its input
@@ -114,8 +132,8 @@ Pins                               Edge    Place (um)
 
 The first feedthrough stage (129 flops) is placed by script in nine lines
 of 16 around a quarter of the core height below the north edge
-(y 1440 um), and the second stage around a quarter above the south edge
-(y 484 um), both under the feedthrough pins. They are held through
+(y 1516 um), and the second stage around a quarter above the south edge
+(y 510 um), both under the feedthrough pins. They are held through
 global placement and legalized with the rest.
 
 5 Power grid
@@ -136,7 +154,7 @@ Ring         both         5.00        ..          TopMetal2 east-west, TopMetal1
 ===========  ===========  ==========  ==========  ===============================
 
 Each rail is fed at five taps on the TopMetal2 sides of the ring: VDD at
-x = 489.6, 1468.8 and 2448.0 um on the north side and at 979.2 and
-1958.4 um on the south side, VSS the other way round. The flow writes
+x = 515.36, 1546.08 and 2576.80 um on the north side and at 1030.72
+and 2061.44 um on the south side, VSS the other way round. The flow writes
 their coordinates to ``build/flow/taps.toml`` as a ``[power]`` table, so
 that the sign-off configuration can name them as sources.
