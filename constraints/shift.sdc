@@ -49,16 +49,18 @@ set_output_delay {*}$outside -min 0.0  $axi_scan_outputs
 # ----------------------------------------------------------------------------
 
 # The zero input delays only give the resets a clock, so that check_setup
-# sees them constrained. The bound below is what limits them.
-set_input_delay {*}[at_mean_arrival clk]      -max 0.0 [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival clk]      -min 0.0 [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival axi_aclk] -max 0.0 [get_ports axi_aresetn]
-set_input_delay {*}[at_mean_arrival axi_aclk] -min 0.0 [get_ports axi_aresetn]
+# sees them constrained. They count from the clock's edge at the port,
+# because the bound below covers the whole path from the pin.
+set_input_delay -clock clk      -max 0.0 [get_ports rst_n]
+set_input_delay -clock clk      -min 0.0 [get_ports rst_n]
+set_input_delay -clock axi_aclk -max 0.0 [get_ports axi_aresetn]
+set_input_delay -clock axi_aclk -min 0.0 [get_ports axi_aresetn]
 
 # In shift the synchronizers are bypassed and each reset drives its whole
-# tree. The tester takes the shift input budget of 16 ns, so the tree has
-# the remaining 24 ns of the 40 ns period.
-set_max_delay 24.0 -ignore_clock_latency -from [get_ports {rst_n axi_aresetn}]
+# tree, which must settle within one core period of the pin. Counted from
+# the registers' mean clock arrival, as in func, the bound left the tree
+# about 3 ns.
+set_max_delay 7.27 -ignore_clock_latency -from [get_ports {rst_n axi_aresetn}]
 # The tester holds both resets steady while the shift clock runs, so their
 # removal is not timed.
 set_false_path -hold -from [get_ports {rst_n axi_aresetn}]

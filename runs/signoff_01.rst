@@ -109,9 +109,12 @@ global-route stage now repairs slew, capacitance, setup and hold with
 the parasitics of the global route, as the stock flow does.
 
 The setup miss in lane 2's cutter, the routing shorts and the LVS shorts
-share one cause, the congestion where the dispatch band's nets cross the
-lane 2 and shot buffer rows through the two 60 um channels. Run 16 widens
-the channels to 150 um (floorplan record, section 3).
+share one cause. 3,988 of the global route's 4,977 overflows were nets
+pushed straight across the lane 2 and shot buffer rows, over macros whose
+Metal4 is taken by their supply pins, where detailed routing then left
+its shorts. Run 16 widens the channels to 150 um (floorplan record,
+section 3), and run 17 gives the horizontal layers more of their tracks,
+so that such nets reach the channels (run 17 back-end record, section 3).
 
 The port-register skew and the clock slew are not addressed yet. The
 late port registers (``u_shot_in.input_data``) hang under a chain of

@@ -1,0 +1,97 @@
+=====================================================
+Run 17 back end: the frozen outline through routing
+=====================================================
+
+1 Run
+=====
+
+Run 17 is the first ``make signoff`` from a clean clone of the
+repository. It was started on commit 5946b1a, stopped in the global-route
+stage (section 3), and resumed on commit efb9d82, whose changes touch only
+``flow/route.tcl`` and ``flow/route_detail.tcl``. The stamps of the earlier
+stages matched, so synthesis, placement and the clock trees were kept.
+Synthesis and placement equal those of the run-17 placement in the record
+"Runs 16 and 17" to the last figure.
+
+2 Clock trees
+=============
+
+The clock-tree stage took 33 minutes on 8 threads, with the gate copies
+grouped by band, the macro branch tapped against its latest macro, and
+the rebuffer chains taken out after setup repair. The arrivals at the end
+of the stage are listed in the following table (late arrivals at the slow
+corner, early ones at the fast corner, in ns, with estimated wire
+parasitics).
+
+============================  =====  ======  =====  ===========  =======
+Sinks                         min    median  max    skew         largest
+                                                    (1% to 99%)  fan-out
+============================  =====  ======  =====  ===========  =======
+clk registers, slow           4.113  4.274   4.523  0.247        8
+clk registers, fast           1.949  2.077   2.233  0.232
+axi_aclk, slow                4.576  4.581   4.588  0.011        6
+axi_aclk, fast                1.765  1.768   1.771  0.006
+macro clock pins, slow        3.721  3.779   3.829  0.108
+macro clock pins, fast        2.024  2.068   2.190  0.166
+============================  =====  ======  =====  ===========  =======
+
+The macros lead the median register by 0.500 ns on average at the slow
+corner (0.445 to 0.552 ns), against 0.476 ns (0.143 to 0.692 ns) on
+run 14. At the fast corner they do not lead (mean -0.010 ns, -0.112 to
+0.054 ns), because the macro branch is tapped by its slow-corner delay
+and its buffers scale differently from the register tree's. Their clock
+slew is 0.044 to 0.093 ns at the slow corner.
+
+The repair steps reported the following.
+
+::
+
+    after the clock tree                    slow wns -4.41 tns -1342.5  hold -0.28   fast hold -0.41
+    after repair_design                     slow wns -3.26 tns  -570.6  hold -0.28   fast hold -0.41
+    after repair_timing -setup              slow wns -0.32 tns   -12.0  hold -0.28   fast hold -0.41
+    after removing 21 chained rebuffer cells
+    after repair_timing -setup, round 2     slow wns -0.24 tns    -2.8  hold -0.28   fast hold -0.41
+    after repair_timing -hold               slow wns -0.24 tns    -2.8  hold  0.10   fast hold  0.10
+    after detailed_placement                slow wns -0.88 tns   -13.1  hold  0.11   fast hold  0.07
+
+Hold repair added 1,932 buffers, 245 of them on macro input nets. The
+legalization after hold repair costs 0.64 ns of setup, as on run 14,
+where it cost 0.51 ns. The design area is 3,070,676 um2, 50% of the core.
+
+3 Global routing
+================
+
+The first global route, with the adjustments of run 14 (0.65, 0.50,
+0.15 and 0.15 on Metal2 to Metal5), left 2,464 overflows on run 16's
+clock-tree database. Their places were counted from the congestion
+report, as listed in the following table.
+
+====================  ==========  ====================  ========
+Place                 Direction   Global-route cells    Overflow
+====================  ==========  ====================  ========
+over the macros       vertical    1,557                 1,636
+over the macros       horizontal  264                   351
+bands                 horizontal  320                   444
+channels              both        16                    32
+====================  ==========  ====================  ========
+
+The vertical overflow over the macros is 173 nets, each pushed straight
+across a macro row through 19 cells of no capacity. The channels had
+room. The horizontal layers along the rows' edges were full, so the nets
+could not reach the channels. With 0.35 on Metal3 and 0
+on Metal5, the same database left 30 overflows, none of them over the
+macros. A trial with ``-use_cugr`` left 4,310. On run 14, with the 60 um
+channels, 3,988 of the 4,977 overflows had been vertical ones over the
+macros.
+
+Run 17's global route also left 30 overflows (25 on Metal5, 5 on
+Metal3). The repair with global-route parasitics that follows is new in
+this run. Its first attempt reported the following, and then stopped
+in the second incremental route with ``GRT-0232`` (routing congestion
+too high). The incremental routes had not been given the overflow
+allowance of the first route, and the resumed run gives it to them.
+
+::
+
+    after global routing     slow wns -4.61 tns -909.4  hold -0.74   fast hold -0.56
+    after repair_design      slow wns -1.47 tns -804.0  hold -0.74   fast hold -0.56
