@@ -2,7 +2,7 @@
 # Makefile: leerfish_spl build targets
 # ----------------------------------------------------------------------------
 
-.PHONY: ci model-test vectors bench synth scan floorplan pdn global-place place route-trial check-floorplan picture early \
+.PHONY: ci model-test vectors bench synth scan floorplan pdn global-place place route-trial check-floorplan picture picture-final early \
         views signoff clean
 
 include flow/Makefile.flow
@@ -46,6 +46,9 @@ check-floorplan: $(FLOW)/place.odb
 
 picture: $(FLOW)/place.odb
 	klayout -zz -rd def_path=$(FLOW)/place.def -rd out_path=runs/place.png -r flow/picture.py
+
+picture-final: $(FLOW)/final.odb
+	klayout -zz -rd def_path=$(FLOW)/final.def -rd out_path=runs/final.png -r flow/picture.py
 
 early: $(FLOW)/place.odb
 	signoff run signoff/leerfish_spl.toml -j 8 --early $(FLOW)/place.odb --out build/signoff_early

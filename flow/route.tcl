@@ -125,12 +125,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_iterations 300
 report_stage "after repair_timing -setup"
 
-set removed [remove_rebuffer_chains]
-if {$removed} {
-    report_stage "after removing $removed chained rebuffer cells"
-    repair_timing -setup -repair_tns 100 -max_iterations 300
-    report_stage "after repair_timing -setup, round 2"
-}
+# Rebuffer chains are left in place here. With routed wires most of them
+# are repeaters on long nets, and on run 17 taking 233 out and repairing
+# again left -1.48 ns where the first repair had reached -0.56 ns.
 repair_timing -hold -hold_margin 0.1
 report_stage "after repair_timing -hold"
 global_route -start_incremental

@@ -58,7 +58,17 @@ routing       OPEN     456 shorts and 7,280 rule markers, most of them Metal4
                        buffer rows, against the macros' supply pins
 ir            PASS     worst static drop 1.48% on VDD and 1.40% on VSS, limit 1.6%
 lvs           FAIL     8 shorts between nets, from the routing shorts above
+drc           FAIL     579 markers in six rules: M4.b (257), M5.b (155), M4.e
+                       (90), V4.b (64), M2.b (11), M5.e (2), at the same places
+                       as the routing shorts
+goals         PASS     3 of 3
+record        OPEN     ``runs/signoff.csv`` has no row yet
 ============  =======  ===============================================================
+
+The verdict was SIGNOFF FAIL: 20 checks passed, structure, crossings,
+drc, lvs, clocks and electrical failed, and routing, antenna, slack and
+record stood open. The run took 2 hours and 24 minutes, most of it in
+the DRC decks, while other runs shared the machine.
 
 The timing items of the slack check are listed in the following table
 (worst slack and the number of failing endpoints).
@@ -121,8 +131,10 @@ late port registers (``u_shot_in.input_data``) hang under a chain of
 padding buffers 1.0 ns later than the mean, and the slow clock pin sits
 behind a gate copy far from its registers.
 
-4 What was not run
-==================
+4 What was not judged
+=====================
 
-The DRC decks ran on the run-14 GDS as part of this run. Their result
-is given in section 5 once the run has ended.
+The DRC decks do not look inside the macros, and density was not
+checked. Equivalence compared the netlists with ``scan_en`` and
+``scan_mode`` at 0, and left the scan outputs out. The power figure
+comes from activity without cell delays, so glitch power is left out.

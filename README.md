@@ -15,37 +15,41 @@ is one flat level, `leerfish_spl`, in IHP SG13G2 at 137.5 MHz with 15
 
 ![Final layout of run 14](runs/final.png)
 
-The design is **not signed off**. The RTL is frozen at run 14, which
-placed 0.52 ns short of the clock, and the first pass through clock
-trees and routing is recorded in `runs/backend_01.rst`.
+The design is **not signed off**. The RTL is frozen at run 14. Run 17,
+on the outline that the freeze figures give, meets the placement target,
+and is the first `make signoff` from a clean clone (`runs/backend_02.rst`).
+The first whole `signoff run`, on run 14, is recorded in
+`runs/signoff_01.rst`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock 7.27 ns, placed setup WNS at the slow corner | at least -0.36 ns at placement, 0 at sign-off | -0.52 ns (TNS -25 ns) | run 14 |
-| Setup after the clock tree, slow corner | 0 ns | -1.07 ns (TNS -26 ns), clock-gate enables | run 14 back end |
-| Hold after the clock tree, slow and fast corners | 0 ns | +0.07 ns and +0.08 ns, 1,533 hold buffers | run 14 back end |
+| Core clock 7.27 ns, placed setup WNS at the slow corner | at least -0.36 ns at placement, 0 at sign-off | -0.12 ns (TNS -10 ns) | run 17 |
+| Setup after the clock tree, slow corner | 0 ns | -0.88 ns (TNS -13 ns) | run 17 back end |
+| Hold after the clock tree, slow and fast corners | 0 ns | +0.11 ns and +0.07 ns, 1,932 hold buffers | run 17 back end |
+| Setup at sign-off, extracted, both modes | 0 ns | -3.67 ns func, -4.18 ns shift recovery | run 14, sign-off 1 |
+| Hold at sign-off, slow and fast corners | 0 ns | -1.05 ns slow, -0.57 ns fast (func) | run 14, sign-off 1 |
 | Sustained throughput | at least 99% | 99.68% | bench `+test=sustained` |
 | Latency, shot accepted to first piece | at most 12 cycles | 10 cycles | bench `+test=latency` |
 | Feedthrough latency | exactly 2 cycles | 2, checked on every edge | every bench run |
 | Line and branch coverage | at least 90% each | 100% and 100% | `make bench` |
-| Instances | about 31,000 planned; the limits set `cells = 62000`, and sign-off holds the synthesized netlist to 1.5 times that | 66,618 after synthesis without ABC buffers, 80,641 placed, 87,856 after the clock tree | run 14 |
+| Instances | about 31,000 planned; the limits set `cells = 62000`, and sign-off holds the synthesized netlist to 1.5 times that | 66,618 after synthesis without ABC buffers, 80,880 placed, 88,664 after the clock tree | run 17 |
 | Macros | 15, 1,443,900 um2 | 15, 1,443,999 um2 | synthesis |
-| Utilization | 46% | 48.2% placed, 52% after the clock tree | run 14 |
-| Macro clock lead on the register tree | about 0.5 ns | 0.48 ns mean (0.14 to 0.69 ns) at the slow corner | run 14 back end |
-| Routing on Metal2 to Metal5 | no violation | 7,115 router violations after five passes, 257 antenna violations | run 14 back end |
-| GDS | streamed, equal to the database | 311,617 instances and 854,178 vias, equal | run 14 back end |
-| Own checks on the final database | pass | scan shift passes on all eight chains; clock fails (clk register skew 0.437 ns against 0.30, macro lead 0.12 to 0.65 ns); utilization 52.12% | run 14 back end |
-| Static IR drop at power-virus power | 1.6% per rail | not run yet | |
-| DRC and LVS | clean | not run yet | |
+| Outline | 3:2 at 46%, fixed at RTL freeze | 3092.16 um by 2061.36 um, 46.1% placed, 50% after the clock tree | run 17 |
+| Macro clock lead on the register tree | about 0.5 ns | 0.500 ns mean (0.445 to 0.552 ns) at the slow corner, -0.010 ns at the fast corner | run 17 back end |
+| Global routing on Metal2 to Metal5 | no overflow | 30 overflows (4,977 on run 14) | run 17 back end |
+| Static IR drop at power-virus power | 1.6% per rail | 1.48% on VDD, 1.40% on VSS, at 284 mW | run 14, sign-off 1 |
+| Equivalence and gate-level simulation | pass | pass | run 14, sign-off 1 |
+| DRC and LVS | clean | 579 DRC markers and 8 LVS shorts, all at routing shorts | run 14, sign-off 1 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL | run 14, sign-off 1 |
 
 The instance count is about twice the plan's estimate, with LANES = 4,
 and the placed design (with scan, ties and repair buffers) holds more
 than the 62,000 cells of the limits. Three lanes would give 12 macros instead of the 15 that
 the plan fixes, so the parameter stays at 4, and nothing is padded or cut.
-Runs are listed in `runs/README.rst`. The outline is 3024.00 um by
-2016.00 um, derived in `runs/floorplan.rst`.
+Runs are listed in `runs/README.rst`. The outline is 3092.16 um by
+2061.36 um, derived from the frozen RTL in `runs/floorplan.rst`.
 
 ## Tools
 
@@ -75,7 +79,8 @@ and the supply taps to the sign-off power sources, and runs
 | `make place` | `build/flow/place.odb` and placed timing reports |
 | `make check-floorplan` | floorplan and scan target check, with its self-test |
 | `make early` | `signoff run --early` on the placed database |
-| `make picture` | `runs/place.png` |
+| `make picture` | `runs/place.png`, the placed design |
+| `make picture-final` | `runs/final.png`, the final database |
 | `make bench` | the lock, design, bench, coverage and mutants checks of `signoff` |
 | `make back-end` | clock trees, routing, fill and `build/flow/final.gds` |
 | `make checks` | the project's own reset, scan, clock and utilization checks (`make checks-self-test` shows each failing on a broken input) |
@@ -101,23 +106,28 @@ Each stage reruns only when the content of its inputs changes.
 
 ## Open items
 
-- Placed timing in run 14 misses the target of -0.36 ns by 0.16 ns. The
-  worst paths are the weight choice behind the send mux, the held-piece
-  store's entry mux into the merged-width adder, the dispatch and
-  register-file paths into the lane grids, and the cutter (see
-  `runs/place_05.rst`).
-- After the clock tree, the enables of the shot buffer's queue clock
-  gates miss setup by up to 1.07 ns, and the insertion delay of about
-  4.2 ns at the slow corner is long for the period.
-- The design fills 48.2% of the core after placement and 52% after the
-  clock tree, against 46%. RTL freeze gives the outline that 46% needs
-  (3092.16 um by 2061.36 um), which is not yet taken.
-- The first pass through routing (`runs/backend_01.rst`) left 7,115
-  router violations and 257 antenna violations, around global-route
-  overflow in the dispatch band. The whole sign-off run of `make signoff`
-  and the hand-off views have not been made on it yet, so no extracted
-  timing, IR, power, DRC, LVS or equivalence figure exists. What the flow
-  measured as missed stands in `signoff/pending`.
+- The whole sign-off run on run 14 failed (`runs/signoff_01.rst`):
+  extracted setup -3.67 ns in lane 2's cutter and hold -1.05 ns at the
+  held-piece macros' data pins, slew and capacitance on nets that were
+  not repaired after global routing, port-register skew of 1.02 ns
+  against 0.5 ns, clock slew of 615 ps against 150 ps at the typical
+  corner, 257 antenna violations, and DRC and LVS errors at the routing
+  shorts. Runs 16 and 17 address the congestion, the reset bound in shift
+  mode, the missing repair after global routing and the sign-off
+  configuration. The port-register skew and the clock slew are not
+  addressed yet.
+- Run 17 is the first `make signoff` from a clean clone. Its state at the
+  time of this landing is given in `runs/backend_02.rst`.
+- Removing chained rebuffer cells after the global-route repair cost
+  run 17 0.92 ns (-0.56 ns to -1.48 ns). The step is taken out of the
+  global-route stage after run 17, so the committed scripts no longer
+  rebuild run 17's routed database exactly.
+- At the fast corner the macros do not lead the register tree (mean
+  -0.010 ns), because the macro branch is tapped by its slow-corner delay.
+- The utilization after the clock tree is 50% against 46%, from hold
+  buffers and clock-gate copies; the outline was fixed at placement.
+- `runs/signoff.csv` has not been recorded, since no whole run has
+  passed its main figures yet.
 - An earlier mutant draw left one survivor, a repeated macro read during
   a stall that no port shows (`doc/verification.rst`, section 2.8). The
   draw on the frozen RTL caught every mutant.
