@@ -49,22 +49,45 @@ floorplan record derives from the frozen RTL. Runs 7 and later include
 placed standard cells without the macros. The back-end stages of the runs
 that reached them are listed in section 2.
 
-2 Records
+2 Back-end runs
+===============
+
+The runs that went past placement are listed in the following table.
+Setup and hold are the last figures of each stage, at the slow corner
+(hold at both corners), with the parasitics of that stage. Overflow is
+that of the global route, and DRC counts the sign-off run's markers.
+
+=========  ===================  ========  =========  ==========  ========  =====  ===========  ===========================
+Run        Stage                WNS (ns)  TNS (ns)   Hold (ns)   Overflow  DRC    Utilization  Record
+=========  ===================  ========  =========  ==========  ========  =====  ===========  ===========================
+14         clock trees          -1.07     -26        0.07        ..        ..     52%          Run 14 back end
+14         global route         -2.76     -675       -1.46       4,977     ..     ..           Run 14 back end
+14         sign-off 1           -3.67     ..         -1.05       4,977     579    52.1%        Sign-off 1
+16         global route trials  ..        ..         ..          2,464     ..     ..           Run 17 back end
+17         clock trees          -0.88     -13        0.07        ..        ..     50%          Run 17 back end
+=========  ===================  ========  =========  ==========  ========  =====  ===========  ===========================
+
+3 Records
 =========
 
 The records in this folder are listed in the following table.
 
-========================================  =======================================================
-Record                                    Content
-========================================  =======================================================
-Floorplan of leerfish_spl                 outline derivation, macro rows, pins, keep-outs, grid
-Runs 1 and 2: first placement of the RTL  two faults of the flow and the constraints
-Runs 3 to 5: placed timing                placed timing and the paths that miss
-Runs 6 to 8: timing repair at placement   repair steps, reset tree, tie cells, global-route trial
-RTL changes for placed timing             the RTL paths of runs 3 to 8 and how they were cut
-Runs 9 and 10: the new outline            placement from a clean checkout, remaining paths
-Runs 11 to 15: the held-piece store       store pipeline, prefix carries, ABC target
-========================================  =======================================================
+========================================================  =========================================================
+Record                                                    Content
+========================================================  =========================================================
+Floorplan of leerfish_spl                                 outline derivation, macro rows, pins, keep-outs, grid
+Runs 1 and 2: first placement of the RTL                  two faults of the flow and the constraints
+Runs 3 to 5: placed timing                                placed timing and the paths that miss
+Runs 6 to 8: timing repair at placement                   repair steps, reset tree, tie cells, global-route trial
+RTL changes for placed timing                             the RTL paths of runs 3 to 8 and how they were cut
+Runs 9 and 10: the new outline                            placement from a clean checkout, remaining paths
+Runs 11 to 15: the held-piece store                       store pipeline, prefix carries, ABC target
+Runs 16 and 17: the frozen outline and rebuffer chains    outline from the freeze figures, rebuffer chains
+Run 14 back end: clock trees, routing and sign-off        clock trees, routing, fill and GDS of run 14
+Sign-off 1: the whole sign-off run on run 14              every check's verdict, causes and fixes
+Run 17 back end: the frozen outline through routing       the first ``make signoff`` from a clean clone
+========================================================  =========================================================
 
-The picture of the placed cells and macros (``place.png``, run 10) is made
-by ``make picture``.
+The picture of the placed cells and macros (``place.png``, run 17) is
+made by ``make picture``, and that of the final database (``final.png``)
+by ``make picture-final``.

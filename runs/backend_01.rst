@@ -150,11 +150,22 @@ Utilization         fail     52.12% without fill (target 46% +- 2.5)
 
 The four-state reset check was not run on this netlist in this pass.
 
-4 Open items
+4 Hand-off views
+================
+
+The four sessions of ``flow/views.tcl`` (abstract, slow, typical and
+fast) were run by hand on this final database, outside make, because
+make would have rebuilt the back-end stages after later script changes.
+They took 123, 229, 274 and 257 seconds and wrote the abstract LEF, the
+netlist, the SDC of each mode, and the SPEF and Liberty of each corner.
+The corners differ as they must. The clock-to-output arc of
+``piece_valid[0]`` starts at 5.22 ns in the slow view and at 2.58 ns in
+the fast one. The views have not been read back by a top level, and the
+GDS copy that ``make views`` adds was not made in this trial.
+
+5 Open items
 ============
 
-The whole sign-off run has not been made on this layout, so no
-extracted timing, IR drop, power, DRC, LVS, equivalence or gate-level
-figure exists yet. The misses measured by the flow stand in the sign-off
-pending list: setup and hold, router violations, antennas, and the
-missing run record of sign-off.
+The whole sign-off run on this layout is recorded in "Sign-off 1: the
+whole sign-off run on run 14". The misses it measured stand in the
+sign-off pending list.

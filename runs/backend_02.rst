@@ -95,3 +95,25 @@ allowance of the first route, and the resumed run gives it to them.
 
     after global routing     slow wns -4.61 tns -909.4  hold -0.74   fast hold -0.56
     after repair_design      slow wns -1.47 tns -804.0  hold -0.74   fast hold -0.56
+
+The resumed run repeated the global route (30 overflows again) and
+reported the following repair steps.
+
+::
+
+    after global routing                      slow wns -4.61 tns  -909.4  hold -0.74   fast hold -0.56
+    after repair_design                       slow wns -1.47 tns  -804.0  hold -0.74   fast hold -0.56
+    after repair_timing -setup                slow wns -0.56 tns   -47.0  hold -0.65   fast hold -0.50
+    after removing 233 chained rebuffer cells slow wns -3.33 tns  -232.5  hold -0.65   fast hold -0.50
+    after repair_timing -setup, round 2       slow wns -1.48 tns   -53.7  hold -0.65   fast hold -0.50
+    after repair_timing -hold                 slow wns -1.48 tns  -550.8  hold  0.11   fast hold -0.16
+
+The slew repair took the worst setup path from -4.61 ns to -1.47 ns.
+Taking the chained rebuffer cells out cost 0.92 ns here: with routed
+wires most of the 233 were repeaters on long nets, and the second repair
+did not rebuild them as well. The step is taken out of the global-route
+stage after this run, so the committed scripts no longer rebuild run 17's
+routed database exactly. Hold repair added 1,410 buffers and took about
+20 minutes on one thread, and its buffers moved the setup TNS from
+-54 ns to -551 ns.
+
