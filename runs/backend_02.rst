@@ -117,3 +117,24 @@ routed database exactly. Hold repair added 1,410 buffers and took about
 20 minutes on one thread, and its buffers moved the setup TNS from
 -54 ns to -551 ns.
 
+4 Own checks
+============
+
+The four-state reset check passes on run 17's synthesized netlist (15
+control outputs known over 400 ``clk`` cycles after release, none of the
+576 data output bits unknown). The clock check, run on the clock-tree
+database with placement parasitics and no derate, fails on register
+skew and passes the macro targets.
+
+::
+
+    sinks                    pins      min   median      max     skew
+    clk registers           11701    3.918    4.070    4.307    0.390
+    clk macros                 30    3.544    3.599    3.647    0.103
+    axi_aclk registers         89    4.359    4.363    4.369    0.011
+
+    macro clock pins lead the clk register median by 0.423 to 0.526 ns, median 0.471 (target 0.50 +- 0.15)
+    macro clock slew at most 0.093 ns (target 0.15)
+
+    FAIL register skew of clk is 0.390 ns, over 0.30
+
