@@ -117,7 +117,29 @@ routed database exactly. Hold repair added 1,410 buffers and took about
 20 minutes on one thread, and its buffers moved the setup TNS from
 -54 ns to -551 ns.
 
-4 Own checks
+4 Detailed routing
+==================
+
+Detailed routing of run 17 ended with no violation after six passes, in
+67 minutes on 8 threads. The passes are listed in the following table,
+beside those of run 14, which stopped at its cap of five passes.
+
+======  ==================  ==================  ================
+Pass    Run 17 violations   Run 17 time (min)   Run 14 violations
+======  ==================  ==================  ================
+0       38,804              23.2                47,964
+1       8,379               20.8                14,343
+2       7,372               16.5                12,958
+3       117                 6.0                 7,486
+4       3                   0.6                 7,115
+5       0                   0.0                 ..
+======  ==================  ==================  ================
+
+The signal wire is 8,557,935 um long on Metal2 to Metal5 with 757,325
+vias (run 14: 8.44 m and 748,300). Antenna repair and the stages after
+it were still running when this record was written.
+
+5 Own checks
 ============
 
 The four-state reset check passes on run 17's synthesized netlist (15

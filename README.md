@@ -38,7 +38,10 @@ The first whole `signoff run`, on run 14, is recorded in
 | Macros | 15, 1,443,900 um2 | 15, 1,443,999 um2 | synthesis |
 | Outline | 3:2 at 46%, fixed at RTL freeze | 3092.16 um by 2061.36 um, 46.1% placed, 50% after the clock tree | run 17 |
 | Macro clock lead on the register tree | about 0.5 ns | 0.500 ns mean (0.445 to 0.552 ns) at the slow corner, -0.010 ns at the fast corner | run 17 back end |
+| Register clock skew (own check) | at most 0.30 ns | 0.390 ns on `clk` | run 17 clock trees |
+| Port-register skew and clock slew | at most 0.5 ns and 150 ps | 1.02 ns and 615 ps | run 14, sign-off 1 |
 | Global routing on Metal2 to Metal5 | no overflow | 30 overflows (4,977 on run 14) | run 17 back end |
+| Detailed routing on Metal2 to Metal5 | no violation | 0 after six passes (7,115 left on run 14) | run 17 back end |
 | Static IR drop at power-virus power | 1.6% per rail | 1.48% on VDD, 1.40% on VSS, at 284 mW | run 14, sign-off 1 |
 | Equivalence and gate-level simulation | pass | pass | run 14, sign-off 1 |
 | DRC and LVS | clean | 579 DRC markers and 8 LVS shorts, all at routing shorts | run 14, sign-off 1 |
