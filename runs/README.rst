@@ -55,7 +55,9 @@ that reached them are listed in section 2.
 The runs that went past placement are listed in the following table.
 Setup and hold are the last figures of each stage, at the slow corner
 (hold at both corners), with the parasitics of that stage. Overflow is
-that of the global route, and DRC counts the sign-off run's markers.
+that of the global route, and DRC counts the sign-off run's markers. Run
+17's detailed route ended with no router violation, and its sign-off run
+had not been made when this table was written.
 
 =========  ===================  ========  =========  ==========  ========  =====  ===========  ===========================
 Run        Stage                WNS (ns)  TNS (ns)   Hold (ns)   Overflow  DRC    Utilization  Record
@@ -65,6 +67,8 @@ Run        Stage                WNS (ns)  TNS (ns)   Hold (ns)   Overflow  DRC  
 14         sign-off 1           -3.67     ..         -1.05       4,977     579    52.1%        Sign-off 1
 16         global route trials  ..        ..         ..          2,464     ..     ..           Run 17 back end
 17         clock trees          -0.88     -13        0.07        ..        ..     50%          Run 17 back end
+17         global route         -1.51     -560       -0.16       30        ..     ..           Run 17 back end
+17         detailed route       ..        ..         ..          30        ..     ..           Run 17 back end
 =========  ===================  ========  =========  ==========  ========  =====  ===========  ===========================
 
 3 Records

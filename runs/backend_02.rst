@@ -107,6 +107,7 @@ reported the following repair steps.
     after removing 233 chained rebuffer cells slow wns -3.33 tns  -232.5  hold -0.65   fast hold -0.50
     after repair_timing -setup, round 2       slow wns -1.48 tns   -53.7  hold -0.65   fast hold -0.50
     after repair_timing -hold                 slow wns -1.48 tns  -550.8  hold  0.11   fast hold -0.16
+    after detailed_placement                  slow wns -1.51 tns  -560.3  hold  0.10   fast hold -0.16
 
 The slew repair took the worst setup path from -4.61 ns to -1.47 ns.
 Taking the chained rebuffer cells out cost 0.92 ns here: with routed
@@ -115,7 +116,7 @@ did not rebuild them as well. The step is taken out of the global-route
 stage after this run, so the committed scripts no longer rebuild run 17's
 routed database exactly. Hold repair added 1,410 buffers and took about
 20 minutes on one thread, and its buffers moved the setup TNS from
--54 ns to -551 ns.
+-54 ns to -551 ns. The stage took 80 minutes.
 
 4 Detailed routing
 ==================
@@ -136,8 +137,12 @@ Pass    Run 17 violations   Run 17 time (min)   Run 14 violations
 ======  ==================  ==================  ================
 
 The signal wire is 8,557,935 um long on Metal2 to Metal5 with 757,325
-vias (run 14: 8.44 m and 748,300). Antenna repair and the stages after
-it were still running when this record was written.
+vias (run 14: 8.44 m and 748,300). ``check_antennas`` then found 339
+nets (370 pins) over the antenna ratio, against 257 on run 14, and
+``repair_antennas`` inserted 558 diodes. The routing pass after the
+repair, fill, GDS and the whole sign-off run were still running when this
+record was written, and the run ended with the session, so run 17 has no
+final database and no sign-off figure.
 
 5 Own checks
 ============
