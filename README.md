@@ -119,8 +119,13 @@ Each stage reruns only when the content of its inputs changes.
   mode, the missing repair after global routing and the sign-off
   configuration. The port-register skew and the clock slew are not
   addressed yet.
-- Run 17 is the first `make signoff` from a clean clone. Its state at the
-  time of this landing is given in `runs/backend_02.rst`.
+- Run 17 is the first `make signoff` from a clean clone. It routed with
+  no router violation, and then ended during the routing pass after
+  antenna repair (339 nets over the ratio, 558 diodes), so it has no final
+  database, GDS or sign-off figure (`runs/backend_02.rst`).
+- Hold repair at the global-route stage costs setup (TNS -54 ns to
+  -551 ns on run 17), and the route stage reads -1.51 ns at the slow
+  corner before extraction.
 - Removing chained rebuffer cells after the global-route repair cost
   run 17 0.92 ns (-0.56 ns to -1.48 ns). The step is taken out of the
   global-route stage after run 17, so the committed scripts no longer
