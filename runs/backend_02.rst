@@ -10,6 +10,10 @@ repository. It was started on commit 5946b1a, stopped in the global-route
 stage (section 3), and resumed on commit efb9d82, whose changes touch only
 ``flow/route.tcl`` and ``flow/route_detail.tcl``. The stamps of the earlier
 stages matched, so synthesis, placement and the clock trees were kept.
+During the global-route stage the clone took commit cd093ab, whose shift
+constraints bound the resets by 7.27 ns again. That stage reads only the
+func constraints, and the clock-tree stage's shift report had used the
+earlier bound of 24 ns.
 Synthesis and placement equal those of the run-17 placement in the record
 "Runs 16 and 17" to the last figure.
 
