@@ -144,9 +144,11 @@ The signal wire is 8,557,935 um long on Metal2 to Metal5 with 757,325
 vias (run 14: 8.44 m and 748,300). ``check_antennas`` then found 339
 nets (370 pins) over the antenna ratio, against 257 on run 14, and
 ``repair_antennas`` inserted 558 diodes. The routing pass after the
-repair, fill, GDS and the whole sign-off run were still running when this
-record was written, and the run ended with the session, so run 17 has no
-final database and no sign-off figure.
+repair ended with no violation in 20 minutes (11,026 / 776 / 531 / 45 /
+0), and left 21 nets (22 pins) over the antenna ratio by the flow's own
+check. Fill, GDS, the stage reports and the whole sign-off run were still
+running when this record was written, and the run ended with the
+session, so run 17 has no final database and no sign-off figure.
 
 5 Own checks
 ============

@@ -41,7 +41,8 @@ The first whole `signoff run`, on run 14, is recorded in
 | Register clock skew (own check) | at most 0.30 ns | 0.390 ns on `clk` | run 17 clock trees |
 | Port-register skew and clock slew | at most 0.5 ns and 150 ps | 1.02 ns and 615 ps | run 14, sign-off 1 |
 | Global routing on Metal2 to Metal5 | no overflow | 30 overflows (4,977 on run 14) | run 17 back end |
-| Detailed routing on Metal2 to Metal5 | no violation | 0 after six passes (7,115 left on run 14) | run 17 back end |
+| Detailed routing on Metal2 to Metal5 | no violation | 0 after six passes and 0 after antenna repair (7,115 left on run 14) | run 17 back end |
+| Antennas | no violation | 21 nets after one round of repair (flow check; 257 on run 14 at sign-off) | run 17 back end |
 | Static IR drop at power-virus power | 1.6% per rail | 1.48% on VDD, 1.40% on VSS, at 284 mW | run 14, sign-off 1 |
 | Equivalence and gate-level simulation | pass | pass | run 14, sign-off 1 |
 | DRC and LVS | clean | 579 DRC markers and 8 LVS shorts, all at routing shorts | run 14, sign-off 1 |
@@ -120,9 +121,10 @@ Each stage reruns only when the content of its inputs changes.
   configuration. The port-register skew and the clock slew are not
   addressed yet.
 - Run 17 is the first `make signoff` from a clean clone. It routed with
-  no router violation, and then ended during the routing pass after
-  antenna repair (339 nets over the ratio, 558 diodes), so it has no final
-  database, GDS or sign-off figure (`runs/backend_02.rst`).
+  no router violation, before and after one round of antenna repair
+  (339 nets over the ratio, 558 diodes, 21 nets left), and then ended
+  with the session before fill, so it has no final database, GDS or
+  sign-off figure (`runs/backend_02.rst`).
 - Hold repair at the global-route stage costs setup (TNS -54 ns to
   -551 ns on run 17), and the route stage reads -1.51 ns at the slow
   corner before extraction.
