@@ -97,3 +97,14 @@ sources.VDD = [["TopMetal2", 515.36, 2051.42], ["TopMetal2", 1546.08, 2051.42], 
                ["TopMetal2", 1030.72, 8.68], ["TopMetal2", 2061.44, 8.68]]
 sources.VSS = [["TopMetal2", 1030.72, 2044.42], ["TopMetal2", 2061.44, 2044.42], ["TopMetal2", 515.36, 15.68],
                ["TopMetal2", 1546.08, 15.68], ["TopMetal2", 2576.80, 15.68]]
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The kit's main DRC rules run in full; its extra rules are left out, as the
+# release bars leave them out for a block of over 10,000 cells. On run 14 the
+# extra rules took 2 h 05 min of the 2 h 24 min sign-off run, single-threaded,
+# and found no marker.
+[decks]
+extra_rules = false
