@@ -39,15 +39,13 @@ set report $report_dir/route.txt
 set handle [open $report w]
 puts $handle "router violations [drt::detailed_route_num_drvs]"
 puts $handle "antenna violations [ant::antenna_violation_count]"
-set length 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        incr length [[$net getWire] getLength]
-    }
-}
-puts $handle [format "signal wire length %.0f um" [ord::dbu_to_microns $length]]
 close $handle
-report_design_area >> $report
+
+# dbWire getLength returns an unconverted uint64 pointer in Tcl, which
+# stopped run 17 here (12:23) before route.odb was written; the router's
+# log gives the wire length by layer. report_design_area writes to the log
+# only.
+report_design_area
 
 # Violations left are reported, and sign-off judges them
 if {[drt::detailed_route_num_drvs] || [ant::antenna_violation_count]} {
