@@ -68,11 +68,15 @@ views: $(FLOW)/final.gds
 	ls -l $(FLOW)/views
 
 # The whole sign-off run, then the project's own checks on the same
-# database. Both always run, and the target fails if either failed.
+# database and their self-tests. Each runs in a make of its own, since one
+# make stops at its first failing goal (run 18 skipped the self-tests
+# after the clock check failed), and the target fails if any failed.
 signoff: back-end
 	status=0; \
 	signoff run signoff/leerfish_spl.toml -j 8 --out build/signoff || status=1; \
-	$(MAKE) --no-print-directory check-floorplan checks checks-self-test || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks-self-test || status=1; \
 	exit $$status
 
 clean:
