@@ -146,9 +146,21 @@ nets (370 pins) over the antenna ratio, against 257 on run 14, and
 ``repair_antennas`` inserted 558 diodes. The routing pass after the
 repair ended with no violation in 20 minutes (11,026 / 776 / 531 / 45 /
 0), and left 21 nets (22 pins) over the antenna ratio by the flow's own
-check. Fill, GDS, the stage reports and the whole sign-off run were still
-running when this record was written, and the run ended with the
-session, so run 17 has no final database and no sign-off figure.
+check. The stage then stopped in its own report, on the line that sums
+the signal wire length, before ``route.odb`` was written:
+
+::
+
+    Error: route_detail.tcl, 47 expected integer but got "_90368f89de550000_p_uint64_t"
+    make: *** [flow/Makefile.flow:91: build/flow/route.odb] Error 1
+
+``dbWire getLength`` returns an unconverted 64-bit pointer in Tcl. The
+error was first read as the end of the session, so the record said that
+fill and GDS were still running; the make log shows the stop at 12:23. A
+repeat of the stage on run 17's global-route database stopped on the same
+line. The line is taken out after run 17 (the router's log gives the
+wire length by layer), and run 17 has no final database and no sign-off
+figure.
 
 5 Own checks
 ============
