@@ -56,8 +56,9 @@ The runs that went past placement are listed in the following table.
 Setup and hold are the last figures of each stage, at the slow corner
 (hold at both corners), with the parasitics of that stage. Overflow is
 that of the global route, and DRC counts the sign-off run's markers. Run
-17's detailed route ended with no router violation, and its sign-off run
-had not been made when this table was written.
+17's detailed-route stage stopped in its report before writing its
+database; run 18 is the first to reach a whole sign-off run from a clean
+clone.
 
 =========  ===================  ========  =========  ==========  ========  =====  ===========  ===========================
 Run        Stage                WNS (ns)  TNS (ns)   Hold (ns)   Overflow  DRC    Utilization  Record
@@ -69,6 +70,9 @@ Run        Stage                WNS (ns)  TNS (ns)   Hold (ns)   Overflow  DRC  
 17         clock trees          -0.88     -13        0.07        ..        ..     50%          Run 17 back end
 17         global route         -1.51     -560       -0.16       30        ..     ..           Run 17 back end
 17         detailed route       ..        ..         ..          30        ..     ..           Run 17 back end
+18         clock trees          -0.88     -13        0.07        ..        ..     50%          Run 18 back end
+18         global route         -0.98     -106       -0.16       29        ..     ..           Run 18 back end
+18         sign-off 2           -2.03     -782       pass        29        ..     ..           Sign-off 2
 =========  ===================  ========  =========  ==========  ========  =====  ===========  ===========================
 
 3 Records
@@ -90,8 +94,10 @@ Runs 16 and 17: the frozen outline and rebuffer chains    outline from the freez
 Run 14 back end: clock trees, routing and sign-off        clock trees, routing, fill and GDS of run 14
 Sign-off 1: the whole sign-off run on run 14              every check's verdict, causes and fixes
 Run 17 back end: the frozen outline through routing       the first ``make signoff`` from a clean clone
+Run 18 back end: a clean clone through sign-off           routing to GDS, balancing buffers, repair trial
+Sign-off 2: the whole sign-off run on run 18              every check's verdict and the worst paths
 ========================================================  =========================================================
 
 The picture of the placed cells and macros (``place.png``, run 17) is
-made by ``make picture``, and that of the final database (``final.png``)
-by ``make picture-final``.
+made by ``make picture``, and that of the final database (``final.png``,
+run 18) by ``make picture-final``.

@@ -13,23 +13,24 @@ pattern-check bus crosses the block through two register stages, and a
 is one flat level, `leerfish_spl`, in IHP SG13G2 at 137.5 MHz with 15
 `RM_IHPSG13_2P_256x32_c2_bm_bist` macros.
 
-![Final layout of run 14](runs/final.png)
+![Final layout of run 18](runs/final.png)
 
-The design is **not signed off**. The RTL is frozen at run 14. Run 17,
-on the outline that the freeze figures give, meets the placement target,
-and is the first `make signoff` from a clean clone (`runs/backend_02.rst`).
-The first whole `signoff run`, on run 14, is recorded in
-`runs/signoff_01.rst`.
+The design is **not signed off**. The RTL is frozen at run 14. Run 18 is
+a `make signoff` from a clean clone through a whole `signoff run`
+(`runs/backend_03.rst`, `runs/signoff_02.rst`): detailed routing ends
+with no violation, hold, clocks, crossings, IR drop and the shift mode
+pass, and setup misses by 2.03 ns on the register file's read path.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Core clock 7.27 ns, placed setup WNS at the slow corner | at least -0.36 ns at placement, 0 at sign-off | -0.12 ns (TNS -10 ns) | run 17 |
-| Setup after the clock tree, slow corner | 0 ns | -0.88 ns (TNS -13 ns) | run 17 back end |
-| Hold after the clock tree, slow and fast corners | 0 ns | +0.11 ns and +0.07 ns, 1,932 hold buffers | run 17 back end |
-| Setup at sign-off, extracted, both modes | 0 ns | -3.67 ns func, -4.18 ns shift recovery | run 14, sign-off 1 |
-| Hold at sign-off, slow and fast corners | 0 ns | -1.05 ns slow, -0.57 ns fast (func) | run 14, sign-off 1 |
+| Setup after the clock tree, slow corner | 0 ns | -0.88 ns (TNS -13 ns) | runs 17 and 18 back end |
+| Hold after the clock tree, slow and fast corners | 0 ns | +0.11 ns and +0.07 ns, 1,932 hold buffers | runs 17 and 18 back end |
+| Setup after global routing, slow corner | 0 ns | -0.98 ns (TNS -106 ns) | run 18 back end |
+| Setup at sign-off, extracted, both modes | 0 ns | -2.03 ns func (2,434 endpoints), func recovery -0.20 ns; shift passes | run 18, sign-off 2 |
+| Hold at sign-off, slow and fast corners | 0 ns | pass in both modes | run 18, sign-off 2 |
 | Sustained throughput | at least 99% | 99.68% | bench `+test=sustained` |
 | Latency, shot accepted to first piece | at most 12 cycles | 10 cycles | bench `+test=latency` |
 | Feedthrough latency | exactly 2 cycles | 2, checked on every edge | every bench run |
@@ -39,14 +40,15 @@ The first whole `signoff run`, on run 14, is recorded in
 | Outline | 3:2 at 46%, fixed at RTL freeze | 3092.16 um by 2061.36 um, 46.1% placed, 50% after the clock tree | run 17 |
 | Macro clock lead on the register tree | about 0.5 ns | 0.500 ns mean (0.445 to 0.552 ns) at the slow corner, -0.010 ns at the fast corner | run 17 back end |
 | Register clock skew (own check) | at most 0.30 ns | 0.390 ns on `clk` | run 17 clock trees |
-| Port-register skew and clock slew | at most 0.5 ns and 150 ps | 1.02 ns and 615 ps | run 14, sign-off 1 |
-| Global routing on Metal2 to Metal5 | no overflow | 30 overflows (4,977 on run 14) | run 17 back end |
-| Detailed routing on Metal2 to Metal5 | no violation | 0 after six passes and 0 after antenna repair (7,115 left on run 14) | run 17 back end |
-| Antennas | no violation | 21 nets after one round of repair (flow check; 257 on run 14 at sign-off) | run 17 back end |
-| Static IR drop at power-virus power | 1.6% per rail | 1.48% on VDD, 1.40% on VSS, at 284 mW | run 14, sign-off 1 |
-| Equivalence and gate-level simulation | pass | pass | run 14, sign-off 1 |
-| DRC and LVS | clean | 579 DRC markers and 8 LVS shorts, all at routing shorts | run 14, sign-off 1 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL | run 14, sign-off 1 |
+| Port-register skew and clock slew | at most 0.5 ns and 150 ps | 0.483 ns (slow) and 132.4 ps (typical) | run 18, sign-off 2 |
+| Global routing on Metal2 to Metal5 | no overflow | 29 cells over capacity (4,977 on run 14) | run 18 back end |
+| Detailed routing on Metal2 to Metal5 | no violation | 0 after six passes and 0 after antenna repair; sign-off's routing check passes | run 18, sign-off 2 |
+| Antennas | no violation | 19 nets after one round of repair (sign-off and flow check agree) | run 18, sign-off 2 |
+| Static IR drop at power-virus power | 1.6% per rail | 1.50% on VDD, 1.42% on VSS, at 287.9 mW | run 18, sign-off 2 |
+| Slew and capacitance at sign-off | within the cells' limits | 5 macro input pins over their slew limit, 39 macro `B_DOUT` pins over 64 fF | run 18, sign-off 2 |
+| Equivalence, crossings and gate-level simulation | pass | pass | run 18, sign-off 2 |
+| DRC and LVS | clean | clean: no marker in the kit's main rules (the extra rules left out, as at a release), no open, short or port fault | run 18, sign-off 2 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: open on slack, electrical, antenna and record; clocks, routing, DRC and LVS failed only on their pending rows, which are taken off | run 18, sign-off 2 |
 
 The instance count is about twice the plan's estimate, with LANES = 4,
 and the placed design (with scan, ties and repair buffers) holds more
@@ -110,34 +112,38 @@ Each stage reruns only when the content of its inputs changes.
 
 ## Open items
 
-- The whole sign-off run on run 14 failed (`runs/signoff_01.rst`):
-  extracted setup -3.67 ns in lane 2's cutter and hold -1.05 ns at the
-  held-piece macros' data pins, slew and capacitance on nets that were
-  not repaired after global routing, port-register skew of 1.02 ns
-  against 0.5 ns, clock slew of 615 ps against 150 ps at the typical
-  corner, 257 antenna violations, and DRC and LVS errors at the routing
-  shorts. Runs 16 and 17 address the congestion, the reset bound in shift
-  mode, the missing repair after global routing and the sign-off
-  configuration. The port-register skew and the clock slew are not
-  addressed yet.
-- Run 17 is the first `make signoff` from a clean clone. It routed with
-  no router violation, before and after one round of antenna repair
-  (339 nets over the ratio, 558 diodes, 21 nets left), and then ended
-  with the session before fill, so it has no final database, GDS or
-  sign-off figure (`runs/backend_02.rst`).
-- Hold repair at the global-route stage costs setup (TNS -54 ns to
-  -551 ns on run 17), and the route stage reads -1.51 ns at the slow
-  corner before extraction.
-- Removing chained rebuffer cells after the global-route repair cost
-  run 17 0.92 ns (-0.56 ns to -1.48 ns). The step is taken out of the
-  global-route stage after run 17, so the committed scripts no longer
-  rebuild run 17's routed database exactly.
-- At the fast corner the macros do not lead the register tree (mean
-  -0.010 ns), because the macro branch is tapped by its slow-corner delay.
+- Setup misses at sign-off by 2.03 ns on run 18 (`runs/signoff_02.rst`),
+  worst on the register file's read path (`u_regs.pass_hit` to
+  `u_regs.access_read_data`), which carries a hold buffer of 0.80 ns and
+  repeater chains; func recovery misses by 0.20 ns behind `sg13g2_buf_1`
+  fanout buffers of the core reset. The flow's own extraction rules
+  (the platform's, nominal) read these paths 0.51 ns better than
+  sign-off's.
+- Nothing is repaired after detailed routing. A repair stage on the
+  routed database with sign-off's extraction (`flow/eco.tcl`, not part of
+  `make back-end`) resized run 18's routed database from -2.03 ns to
+  -0.90 ns before rerouting, and its detailed route then stopped with
+  DRT-1010 on non-orthogonal Metal2 wires of nets that it had kept
+  (`runs/backend_03.rst`, section 6).
+- Slew on 5 macro input pins and capacitance on 39 macro `B_DOUT` pins
+  exceed their limits at sign-off; repair after routing would take them.
+- 19 nets stay over the antenna ratio after one round of repair.
+- Hold repair and the legalization after it cost setup: on run 18 the
+  clock-tree stage lost 0.64 ns and the global-route stage 0.42 ns in
+  legalization after hold repair, where new cells moved up to 79 um.
+  Hold buffers on shared input paths (such as `piece_ready`) delay
+  the clock-gate enables as well.
+- Register clock skew is 0.409 ns against the own target of 0.30 ns:
+  registers behind balancing buffers overshoot where the buffer drives a
+  long wire (`runs/backend_03.rst`, section 5). At the fast corner the
+  macros do not lead the register tree (mean -0.010 ns).
+- Antenna diodes count as loads in the flow's fanout report: a macro
+  column's clock buffer drives 5 buffers and 10 diodes (15 pins, limit
+  8) on run 18; sign-off's fanout check passes.
 - The utilization after the clock tree is 50% against 46%, from hold
   buffers and clock-gate copies; the outline was fixed at placement.
-- `runs/signoff.csv` has not been recorded, since no whole run has
-  passed its main figures yet.
+- `runs/signoff.csv` has not been recorded, since the main figures still
+  move from run to run.
 - An earlier mutant draw left one survivor, a repeated macro read during
   a stall that no port shows (`doc/verification.rst`, section 2.8). The
   draw on the frozen RTL caught every mutant.
