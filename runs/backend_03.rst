@@ -188,5 +188,12 @@ over a core of 6.149 mm2) against 46% +- 2.5%.
 The make target stopped after the failing own checks, before their
 self-tests, since one make stops at its first failing goal; the
 self-tests were then run by hand in the clone (``make
-checks-self-test``), and the target runs each in a make of its own
-after run 18.
+checks-self-test``): each own check failed on its broken input (a lost
+reset, a broken, an inverted and a short chain, a database without a
+tree, a crowded copy at 50.77%). The target runs each in a make of its
+own after run 18.
+
+``make views`` then wrote the hand-off views from run 18's final
+database in the clone, one OpenROAD session each for the abstract and
+for the slow, typical and fast corners: GDS, LEF, netlist, SDC for
+func and shift, and SPEF and Liberty for each corner.

@@ -144,6 +144,8 @@ Each stage reruns only when the content of its inputs changes.
   buffers and clock-gate copies; the outline was fixed at placement.
 - `runs/signoff.csv` has not been recorded, since the main figures still
   move from run to run.
+- The utilization self-test's crowded copy (50.77%) lies close to the
+  final database's own 50.67%, which already fails the target.
 - An earlier mutant draw left one survivor, a repeated macro read during
   a stall that no port shows (`doc/verification.rst`, section 2.8). The
   draw on the frozen RTL caught every mutant.
