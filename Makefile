@@ -4,7 +4,7 @@
 
 .PHONY: ci model-test vectors bench synth scan floorplan pdn global-place place route-trial check-floorplan check-global-place picture \
         picture-final ir-map early \
-        views signoff clean
+        views signoff clean held-store-compare
 
 include flow/Makefile.flow
 include checks/Makefile.checks
@@ -97,3 +97,9 @@ signoff: back-end
 
 clean:
 	rm -rf $(FLOW)
+
+# Lock-step comparison of the held-piece store with its reference, and the
+# comparison's self-test on a mutant
+held-store-compare:
+	tests/held_store/run.sh build/held_store
+	tests/held_store/run.sh --self-test build/held_store_self_test

@@ -32,6 +32,7 @@ module spl_cut (
   input  logic        token_available,
   input  logic [7:0]  token_index,
   output logic        token_issue,
+  output logic        token_slot,
   output logic        grid_release,
   output logic        shot_ready,
   output logic        cut_valid,
@@ -265,7 +266,9 @@ module spl_cut (
   // Cut register
   // --------------------------------------------------------------------------
 
-  assign token_issue = ~stall & ~grid_valid & token_available;
+  // A slot for a token: the cut stage moves and has no piece to issue
+  assign token_slot  = ~stall & ~grid_valid;
+  assign token_issue = token_slot & token_available;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

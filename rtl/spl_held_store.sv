@@ -15,6 +15,7 @@ module spl_held_store (
   input  logic [1:0]   cut_close_half,
   input  logic         cut_close_after,
   input  logic         token_issue,
+  input  logic         token_slot,
   output logic         token_available,
   output logic [7:0]   token_index,
   output logic         send_valid,
@@ -224,14 +225,21 @@ module spl_held_store (
   end
 
   // Entry state as {closed, tag}: 00 empty, 01 open, 10 closed with its
-  // flush token still to issue, 11 closed with the token issued
+  // flush token still to issue, 11 closed with the token issued. The state
+  // flops lag the select stage by one item: the select item's action is
+  // held in a few pending flops and applied to the 256 entries on the next
+  // edge, so that the merge decision drives flops only. Every reader sees
+  // the state with the pending action applied (state_closed, state_tag),
+  // which equals the state after the select item's edge.
   logic [255:0] entry_closed;
   logic [255:0] entry_tag;
+  logic [255:0] state_closed;
+  logic [255:0] state_tag;
   logic [255:0] entry_valid;
   logic [255:0] flush_pending;
 
-  assign entry_valid   = entry_closed | entry_tag;
-  assign flush_pending = entry_closed & ~entry_tag;
+  assign entry_valid   = state_closed | state_tag;
+  assign flush_pending = state_closed & ~state_tag;
 
   // The state of the middle item's entry is read one stage early, as the
   // select item will leave it, so that the merge decision starts from
@@ -263,7 +271,7 @@ module spl_held_store (
   end
 
   assign middle_stored_valid  = |(entry_valid & middle_entry);
-  assign middle_stored_closed = (|(entry_closed & middle_entry)) | (middle_stored_valid & state_update & close_side[middle_index[7]]);
+  assign middle_stored_closed = (|(state_closed & middle_entry)) | (middle_stored_valid & state_update & close_side[middle_index[7]]);
   assign middle_held          = (middle_same & (write_entry | clear_entry)) ? write_entry : middle_stored_valid;
   assign middle_closed        = (middle_same & (write_entry | clear_entry)) ? (write_entry & select_close_after) : middle_stored_closed;
 
@@ -635,9 +643,8 @@ module spl_held_store (
   // then its close after. Only open entries close, and an entry that the
   // item writes is open before the close after.
   logic [15:0]  select_low;
-  logic [15:0]  action_high;
-  logic [15:0]  token_low;
-  logic [15:0]  token_high;
+  logic [15:0]  select_high;
+  logic [255:0] token_entry;
   logic [255:0] closed_next;
   logic [255:0] tag_next;
 
@@ -647,30 +654,63 @@ module spl_held_store (
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       select_low[j]  = (select_index[3:0] == 4'(j));
-      action_high[j] = (write_entry || clear_entry) && (select_index[7:4] == 4'(j));
-      token_low[j]   = (token_index[3:0] == 4'(j));
-      token_high[j]  = token_issue && (token_index[7:4] == 4'(j));
+      select_high[j] = (select_index[7:4] == 4'(j));
+    end
+  end
+
+  // Pending action of the item that left the select stage on the last
+  // edge: the entry that it wrote or cleared (one-hot in two halves) and
+  // the halves that it closed. It is applied on the next unstalled edge.
+  logic        pending_active;
+  logic        pending_hit;
+  logic        pending_write;
+  logic        pending_close_after;
+  logic [15:0] pending_low;
+  logic [15:0] pending_high;
+  logic [1:0]  pending_close;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_active      <= 1'b0;
+      pending_hit         <= 1'b0;
+      pending_write       <= 1'b0;
+      pending_close_after <= 1'b0;
+      pending_low         <= '0;
+      pending_high        <= '0;
+      pending_close       <= '0;
+    end else if (!stall) begin
+      pending_active      <= state_update;
+      pending_hit         <= write_entry | clear_entry;
+      pending_write       <= write_entry;
+      pending_close_after <= select_close_after;
+      pending_low         <= select_low;
+      pending_high        <= select_high;
+      pending_close       <= state_update ? close_side : 2'b00;
     end
   end
 
   // A written entry is open unless the item closes all after it
   always_comb begin
     for (int i = 0; i < 256; i++) begin
-      if (action_high[i / 16] && select_low[i % 16]) begin
-        closed_next[i] = write_entry & select_close_after;
-        tag_next[i]    = write_entry & ~select_close_after;
+      if (pending_hit && pending_high[i / 16] && pending_low[i % 16]) begin
+        state_closed[i] = pending_write & pending_close_after;
+        state_tag[i]    = pending_write & ~pending_close_after;
       end else begin
-        closed_next[i] = entry_closed[i] | (entry_tag[i] & close_side[i / 128]);
-        tag_next[i]    = (entry_tag[i] & (entry_closed[i] | ~close_side[i / 128])) | (entry_closed[i] & token_high[i / 16] & token_low[i % 16]);
+        state_closed[i] = entry_closed[i] | (entry_tag[i] & pending_close[i / 128]);
+        state_tag[i]    = entry_tag[i] & (entry_closed[i] | ~pending_close[i / 128]);
       end
     end
   end
+
+  // The flush token marks its entry issued
+  assign closed_next = state_closed;
+  assign tag_next    = state_tag | ({256{token_slot}} & token_entry);
 
   logic state_clock;
 
   spl_clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (~stall & state_update),
+    .enable      (~stall & (pending_active | token_issue)),
     .scan_en     (scan_en),
     .gated_clock (state_clock)
   );
@@ -704,6 +744,28 @@ module spl_held_store (
 
   assign token_available = lowest[8].any[0];
   assign token_index     = lowest[8].index[0];
+
+  // Nodes of the tree by level, zero above each level's width
+  logic [7:0][255:0] level_any;
+
+  for (genvar level = 0; level < 8; level++) begin : by_level
+    assign level_any[level] = 256'(lowest[level].any);
+  end
+
+  // The token's entry, one-hot: pending, with no pending entry at a lower
+  // index. The lower indices are the left siblings of the entry's nodes in
+  // the tree. A token is issued to it when token_slot is set, so the state
+  // update needs neither token_index nor token_available.
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      token_entry[i] = flush_pending[i];
+      for (int level = 0; level < 8; level++) begin
+        if (((i >> level) & 1) == 1) begin
+          token_entry[i] = token_entry[i] & ~level_any[level][(i >> level) - 1];
+        end
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Outgoing piece

@@ -110,6 +110,7 @@ module spl_lane #(
   logic        token_available;
   logic [7:0]  token_index;
   logic        token_issue;
+  logic        token_slot;
   logic        cut_valid;
   logic        cut_token;
   logic [7:0]  cut_index;
@@ -147,6 +148,7 @@ module spl_lane #(
     .token_available (token_available),
     .token_index     (token_index),
     .token_issue     (token_issue),
+    .token_slot      (token_slot),
     .grid_release    (grid_release),
     .shot_ready      (shot_ready),
     .cut_valid       (cut_valid),
@@ -178,6 +180,7 @@ module spl_lane #(
     .cut_close_half  (cut_close_half),
     .cut_close_after (cut_close_after),
     .token_issue     (token_issue),
+    .token_slot      (token_slot),
     .token_available (token_available),
     .token_index     (token_index),
     .send_valid      (send_valid),
