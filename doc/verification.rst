@@ -38,6 +38,15 @@ error unless every index of every lane of this case was written, closed and
 released, so a fault in the state of any single entry shows at the ports as
 a missing or an extra piece.
 
+The ``drain`` case fills every store before ``last``. Every lane takes a
+sliver on each of its 256 indices, 128 in an even column and 128 in the
+next, with rows 0x4000 to 0x407F, whose fold takes every value of
+index[6:0]. The shots come back to back, so the lanes have no idle cycle in
+which to flush the first column after the second one closes it. The last
+shot passes the store in every lane and carries ``last``, so all 256
+entries of every lane are closed and held when the stream ends. The
+generator stops with an error unless the model shows exactly that.
+
 The model sends flush tokens only when the stream is drained after its
 last shot, so a released piece is listed at its eviction or at the end.
 Because a released piece may leave at any point after its entry was closed
@@ -98,6 +107,15 @@ Every run applies the checks below. Nothing is judged before the eighth
   specification). Once a stream has ended, the bench waits until every
   expected piece has arrived (2,500 cycles at most) and a further 300
   cycles without back-pressure, so a missing or an extra piece fails.
+- The last released piece of a pass must be taken no more than 300 cycles
+  after the last edge that takes a piece in order or sees ``piece_ready``
+  low on any lane. This is the drain rule of section 5.6 of the
+  specification, counted from the ports. The window starts a few cycles
+  after the cut stages fall idle and ends a few cycles after the store
+  gives up its last entry, so it never asks more than the rule. It is
+  judged only when the last shot of the stream has a piece in order in
+  every lane, because only then do the ports show that the lanes have
+  issued every piece. The bench prints the drain time of every judged pass.
 - ``piece_valid`` must stay high, with ``piece_data`` unchanged, until the
   piece is taken.
 - ``pchk_out_valid`` and ``pchk_out_data`` on edge n + 2 must equal the
@@ -229,7 +247,8 @@ bypass          Three passes, without stalls, with short stalls on lanes 1
 merge           Merge case, one pass
 flush           Two passes, the second with every lane stalled for 2 to 12
                 cycles just after each shot ahead of a column change, each
-                ending with the sweep of every store index
+                ending with the sweep of every store index, then a reset and
+                one pass of the drain case, whose drain time must be judged
 grid            Grid limits, one pass
 prefetch        Burst after the longest pause taken at one shot per cycle,
                 and a buffer that fills
@@ -274,7 +293,8 @@ is low, and an AND gate).
        --Mdir build/bench -o bench MODELS RTL tb/leerfish_spl_tb.sv
    build/bench/bench +test=flush +period_ns=7.27
 
-All twelve runs take about 6 s of simulation together.
+All twelve runs take about 7 s of simulation together. The drain case
+can also be run alone with ``+test=drain``, which is not one of the twelve.
 
 2.5 Failure on bad vectors
 --------------------------
@@ -296,6 +316,7 @@ axi             ``expect.hex`` word 0, bit 1                 SHOT_COUNT differs
 bypass          lane 0, released piece 5, bit 102            released piece not expected
 merge           lane 3, piece 20 in order, bit 85            piece 20 of lane 3 differs
 flush           lane 2, released piece 3, bit 10             released piece not expected
+flush (drain)   lane 3, released piece 200, bit 10           released piece not expected
 grid            lane 1, piece 30 in order, bit 99            piece 30 of lane 1 differs
 prefetch        ``shots.hex`` shot 900, bit 0                piece 3000 of lane 0 differs
 ==============  ===========================================  ==============================================
@@ -308,8 +329,11 @@ The bench sees only the ports, so the following are not checked directly.
 - The macro access counts of the virus run are the model's. The bench
   prints them with the measured shot and cycle counts.
 - Flush tokens and the bypass of the held-piece store are seen only in the
-  pieces that result. The assertion in the memory wrapper, which fails on a
-  write and a read of one address on one edge, is live in every run.
+  pieces that result. The drain case takes 256 cycles against the limit
+  of 300, so a fault that costs a token loop of a few cycles once in a
+  drain stays within the rule. The assertion in the memory wrapper, which
+  fails on a write and a read of one address on one edge, is live in every
+  run.
 - The edge on which the register file takes a counter read or a clear is
   not visible, so those values are checked between the counts seen before
   the transfer and after its response.
@@ -327,8 +351,8 @@ The bench sees only the ports, so the following are not checked directly.
 ------------
 
 ``signoff`` measures line and branch coverage over all twelve runs
-together. On the RTL of this revision the runs reach 100% of the 702
-lines and of the 247 branches, against the bar of 90%, with no exclusion.
+together. On the RTL of this revision the runs reach 100% of the 723
+lines and of the 254 branches, against the bar of 90%, with no exclusion.
 ``make bench`` runs the check with the bench and the mutants.
 
 2.8 Mutants
@@ -338,8 +362,10 @@ lines and of the 247 branches, against the bar of 90%, with no exclusion.
 with the register file's read stage and the core reset copies, the bench
 caught all 30 mutants of the general draw (three more were proved
 equivalent) and all 20 of the control draw, as it did on the RTL frozen
-at run 14 (two proved equivalent there). A draw before that listed one
-survivor, which is left standing because no port can show it.
+at run 14 (two proved equivalent there). A draw before that listed the
+first survivor below, which no port can show. The second is left by the
+current draw, because its only effect is a delay that the specification
+allows.
 
 ===============================  ================================================================
 Survivor                         Why no test catches it
@@ -348,7 +374,25 @@ Survivor                         Why no test catches it
 registered read enable of the    takes the word that the macro still holds from its last read,
 middle stage stuck at 1          and only items that do not use the store, or whose entry comes
                                  from the bypass, see such a cycle
+``spl_held_store`` of lane 0,    That entry is never marked as having its token, so the lane
+one bit of the token's one-hot   repeats tokens for it until the first one releases it. This
+entry held at 0 (entries 175     costs 3 cycles once in a drain (259 against 256 in the drain
+and 206)                         case), within the 300 of the rule, and the time of a released
+                                 piece is otherwise free
 ===============================  ================================================================
+
+The drain rule of section 2.1 catches the mutant that holds low the token
+slot of the cut stage in lane 3, which the bench missed while it only
+waited for the pieces to arrive. No closed entry of lane 3 is then marked
+as having its token, so the lane issues tokens for the same entry until
+the first one reaches the select stage, and the drain case takes 1,021
+cycles. A copy of the RTL with the whole one-hot entry of lane 0 held at 0
+but for index 0 takes 1,018 cycles and fails the same way. The flush case
+fills every store as well, but its drain of the same length stayed within
+the 2,500 cycles that the bench allows for the pieces. With the drain
+rule, the draw on the RTL of this revision caught 28 of the 30 general
+mutants (three more were proved equivalent), leaving the two one-hot bits
+of the table, and all 20 of the control draw.
 
 An earlier draw also left the collision read suppression (the compare of
 the write-back and read addresses stuck at 0). Only the memory wrapper's

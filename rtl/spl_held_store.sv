@@ -659,45 +659,58 @@ module spl_held_store (
   end
 
   // Pending action of the item that left the select stage on the last
-  // edge: the entry that it wrote or cleared (one-hot in two halves) and
-  // the halves that it closed. It is applied on the next unstalled edge.
-  logic        pending_active;
-  logic        pending_hit;
-  logic        pending_write;
-  logic        pending_close_after;
-  logic [15:0] pending_low;
-  logic [15:0] pending_high;
-  logic [1:0]  pending_close;
+  // edge, kept per group of 16 entries: the group and entry that it wrote
+  // or cleared, the state that the entry takes, and the halves that it
+  // closed. It is applied on the next unstalled edge. The group copies
+  // keep each flop's fanout to 16 entries, since these flops start the
+  // token loop.
+  logic                          pending_active;
+  logic [15:0]                   pending_low;
+  logic [15:0]                   pending_hit;
+  logic [15:0]                   pending_closed;
+  logic [15:0]                   pending_open;
+  logic [15:0]                   pending_close;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_active      <= 1'b0;
-      pending_hit         <= 1'b0;
-      pending_write       <= 1'b0;
-      pending_close_after <= 1'b0;
-      pending_low         <= '0;
-      pending_high        <= '0;
-      pending_close       <= '0;
+      pending_active <= 1'b0;
+      pending_low    <= '0;
+      pending_hit    <= '0;
+      pending_closed <= '0;
+      pending_open   <= '0;
     end else if (!stall) begin
-      pending_active      <= state_update;
-      pending_hit         <= write_entry | clear_entry;
-      pending_write       <= write_entry;
-      pending_close_after <= select_close_after;
-      pending_low         <= select_low;
-      pending_high        <= select_high;
-      pending_close       <= state_update ? close_side : 2'b00;
+      pending_active <= state_update;
+      pending_low    <= select_low;
+      for (int group = 0; group < 16; group++) begin
+        pending_hit[group]    <= (write_entry | clear_entry) & select_high[group];
+        pending_closed[group] <= write_entry & select_close_after & select_high[group];
+        pending_open[group]   <= write_entry & ~select_close_after & select_high[group];
+      end
+    end
+  end
+
+  // Eight equal copies for each half, which keep stops synthesis from
+  // merging
+  for (genvar group = 0; group < 16; group++) begin : g_close
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pending_close[group] <= 1'b0;
+      end else if (!stall) begin
+        pending_close[group] <= state_update & close_side[group / 8];
+      end
     end
   end
 
   // A written entry is open unless the item closes all after it
   always_comb begin
     for (int i = 0; i < 256; i++) begin
-      if (pending_hit && pending_high[i / 16] && pending_low[i % 16]) begin
-        state_closed[i] = pending_write & pending_close_after;
-        state_tag[i]    = pending_write & ~pending_close_after;
+      if (pending_hit[i / 16] && pending_low[i % 16]) begin
+        state_closed[i] = pending_closed[i / 16];
+        state_tag[i]    = pending_open[i / 16];
       end else begin
-        state_closed[i] = entry_closed[i] | (entry_tag[i] & pending_close[i / 128]);
-        state_tag[i]    = entry_tag[i] & (entry_closed[i] | ~pending_close[i / 128]);
+        state_closed[i] = entry_closed[i] | (entry_tag[i] & pending_close[i / 16]);
+        state_tag[i]    = entry_tag[i] & (entry_closed[i] | ~pending_close[i / 16]);
       end
     end
   end

@@ -305,6 +305,7 @@ module leerfish_spl_tb;
   logic [31:0]  config_value [logic [11:0]];
   logic         closes_column [MAX_SHOTS];
   logic         every_shot_visible;
+  logic         last_shot_visible;
   int           ideal_cycles;
 
   function automatic logic file_present(string path);
@@ -393,6 +394,13 @@ module leerfish_spl_tb;
       if (!visible) every_shot_visible = 1'b0;
     end
 
+    // The drain time is judged only when the last shot has a piece in order
+    // in every lane, because the lanes are then seen to have issued every
+    // piece of the stream.
+    last_shot_visible = 1'b1;
+    for (int lane = 0; lane < LANES; lane++)
+      if (done_count(shot_count - 1, lane) == done_count(shot_count - 2, lane)) last_shot_visible = 1'b0;
+
     // Watchdog for three passes at the slowest cut
     cycle_limit = clk_edges + 20000;
     for (int shot = 0; shot < shot_count; shot++) cycle_limit += 3 * (4 + int'(shot_word[shot][119:104]));
@@ -467,6 +475,9 @@ module leerfish_spl_tb;
   int   dispatch_lane;
   int   stalled_cycles [LANES];
   int   ready_low_cycles;
+  int   drain_start_edge;
+  int   drain_end_edge;
+  int   drain_cycles;
 
   // Totals since time zero, for counter bounds
   int   shots_total;
@@ -483,6 +494,9 @@ module leerfish_spl_tb;
     in_flight_reported = 1'b0;
     check_ready_full   = every_shot_visible;
     ready_low_cycles   = 0;
+    drain_start_edge   = clk_edges;
+    drain_end_edge     = clk_edges;
+    drain_cycles       = -1;
     for (int lane = 0; lane < LANES; lane++) begin
       stalled_cycles[lane] = 0;
       next_ordered[lane]   = 0;
@@ -504,10 +518,20 @@ module leerfish_spl_tb;
     pass_done     = 0;
   endfunction
 
-  function automatic logic pass_complete();
+  function automatic logic ordered_complete();
     for (int lane = 0; lane < LANES; lane++)
-      if (next_ordered[lane] < ordered_count[lane] || released_seen[lane] < released_count[lane]) return 1'b0;
+      if (next_ordered[lane] < ordered_count[lane]) return 1'b0;
     return 1'b1;
+  endfunction
+
+  function automatic logic released_complete();
+    for (int lane = 0; lane < LANES; lane++)
+      if (released_seen[lane] < released_count[lane]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic logic pass_complete();
+    return ordered_complete() && released_complete();
   endfunction
 
   function automatic void end_pass();
@@ -735,6 +759,13 @@ module leerfish_spl_tb;
           dispatch_bound = owner_shot(lane, next_ordered[lane] + 2) + LANE_DEPTH;
           dispatch_lane  = lane;
         end
+
+    // Drain window, from the last edge that takes a piece in order or holds
+    // a lane to the edge that takes the last released piece
+    if (pass_active && !pass_cut) begin
+      if (!ordered_complete() || piece_ready !== '1) drain_start_edge = edge_number;
+      if (!released_complete()) drain_end_edge = edge_number;
+    end
 
     // Piece streams
     for (int lane = 0; lane < LANES; lane++) begin
@@ -970,9 +1001,10 @@ module leerfish_spl_tb;
     while (pass_accepted < count && stream_running) tick_clk();
   endtask
 
-  // The stream ends with last, so once every piece is out the bench waits a
-  // further DRAIN_CYCLES without back-pressure, in which any extra piece of
-  // the stores shows up.
+  // The stream ends with last, so the stores must be empty DRAIN_CYCLES
+  // after the lanes have sent their last piece in order with no lane held.
+  // Once every piece is out the bench waits a further DRAIN_CYCLES, in which
+  // any extra piece of the stores shows up.
   task automatic finish_stream();
     int waited;
     while (stream_running) tick_clk();
@@ -982,9 +1014,26 @@ module leerfish_spl_tb;
       tick_clk();
       waited++;
     end
+    judge_drain();
     repeat (DRAIN_CYCLES) tick_clk();
     end_pass();
   endtask
+
+  function automatic void judge_drain();
+    if (pass_cut) return;
+    if (!last_shot_visible) begin
+      $display("pass %0d: drain time not judged, the last shot has every piece held in some lane",
+               passes_completed + 1);
+      return;
+    end
+    if (!pass_complete()) return;
+    drain_cycles = drain_end_edge > drain_start_edge ? drain_end_edge - drain_start_edge : 0;
+    $display("pass %0d: last released piece %0d cycles after the last piece in order, limit %0d",
+             passes_completed + 1, drain_cycles, DRAIN_CYCLES);
+    if (drain_cycles > DRAIN_CYCLES)
+      fail($sformatf("stores still held pieces %0d cycles after the last piece in order of a stream ending with last",
+                     drain_cycles));
+  endfunction
 
   task automatic play_pass(input int mode, input logic [LANES-1:0] lanes);
     begin_pass();
@@ -1864,6 +1913,13 @@ module leerfish_spl_tb;
     check_counters(3);
   endtask
 
+  task automatic run_drain();
+    run_plain("drain");
+    if (drain_cycles < 0) fail("drain case: drain time not judged");
+  endtask
+
+  // The drain case follows in the same run, because sign-off takes at most
+  // twelve runs
   task automatic run_flush();
     load_case("flush");
     reset_both();
@@ -1871,6 +1927,7 @@ module leerfish_spl_tb;
     play_pass(STALL_NONE, '0);
     play_pass(STALL_COLUMN, '1);
     check_counters(2);
+    run_drain();
   endtask
 
   task automatic run_prefetch();
@@ -2013,6 +2070,7 @@ module leerfish_spl_tb;
       "bypass":       run_bypass();
       "merge":        run_plain("merge");
       "flush":        run_flush();
+      "drain":        run_drain();
       "grid":         run_plain("grid");
       "prefetch":     run_prefetch();
       default:        fatal($sformatf("unknown test %s", test_name));

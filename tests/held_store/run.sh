@@ -16,7 +16,7 @@ out=${1:-build/held_store}
 mkdir -p "$out"
 store=rtl/spl_held_store.sv
 if [ $self_test = 1 ]; then
-    sed 's/state_closed\[i\] = entry_closed\[i\] | (entry_tag\[i\] & pending_close\[i \/ 128\]);/state_closed[i] = entry_closed[i];/' \
+    sed 's/state_closed\[i\] = entry_closed\[i\] | (entry_tag\[i\] & pending_close\[i \/ 16\]);/state_closed[i] = entry_closed[i];/' \
         $store > "$out/mutant.sv"
     if cmp -s $store "$out/mutant.sv"; then
         echo "self-test: the mutation did not apply"
