@@ -27,6 +27,21 @@ proc report_eco {title} {
 extract_signoff $out_dir/eco_routed
 report_eco "routed, extracted"
 
+# A block that meets setup and hold at both corners as sign-off extracts it
+# is left as routed: every repair here costs a second detailed route.
+set ::eco_needed 0
+foreach corner {slow fast} {
+    if {[corner_slack $corner max] < 0 || [corner_slack $corner min] < 0} {
+        set ::eco_needed 1
+    }
+}
+if {!$::eco_needed} {
+    set handle [open $eco_report a]
+    puts $handle "no repair: setup and hold met at both corners"
+    close $handle
+    return
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

@@ -24,7 +24,9 @@ detailed_route {*}$drt_flags
 
 # Repair with sign-off parasitics, then the router lays the changed nets
 source flow/eco.tcl
-detailed_route {*}$drt_flags
+if {$::eco_needed} {
+    detailed_route {*}$drt_flags
+}
 
 # The macro output nets were kept from repair. Antenna repair may put
 # diodes on them, which a kept net would refuse (ODB-0373).
