@@ -35,9 +35,20 @@ foreach corner {slow fast} {
         set ::eco_needed 1
     }
 }
+set eco_skip ""
+if {!$::eco_needed} {
+    set eco_skip "no repair: setup and hold met at both corners"
+}
+
+# ECO=0 in the environment leaves a failing block as routed, so that a run
+# can be signed off as routed with a single detailed route
+if {$::eco_needed && [info exists ::env(ECO)] && $::env(ECO) eq "0"} {
+    set ::eco_needed 0
+    set eco_skip "no repair: ECO=0"
+}
 if {!$::eco_needed} {
     set handle [open $eco_report a]
-    puts $handle "no repair: setup and hold met at both corners"
+    puts $handle $eco_skip
     close $handle
     return
 }
