@@ -723,7 +723,7 @@ module spl_held_store (
 
   spl_clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (~stall & (pending_active | token_issue)),
+    .enable      ((~stall & pending_active) | token_slot),
     .scan_en     (scan_en),
     .gated_clock (state_clock)
   );
