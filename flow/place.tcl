@@ -172,6 +172,15 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage "after detailed_placement"
 
+# Legalization moved cells up to 90 um on run 21 and took its setup from
+# -0.27 to -0.81 ns. One more repair on the legal placement mends the paths
+# that it stretched, with only the changed cells legalized again.
+snapshot_cells
+repair_timing -setup -repair_tns 100 -max_iterations 300
+legalize_changed
+estimate_parasitics -placement
+report_stage "after repair_timing -setup on the legal placement"
+
 global_connect
 foreach net {VDD VSS} {
     check_power_grid -net $net -dont_require_terminals
