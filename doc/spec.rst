@@ -255,8 +255,11 @@ otherwise                          P is sent; the entry is unchanged
 ----------------
 
 In every cycle in which a lane's cut stage has no piece to issue, it
-issues a flush token for one closed entry, the one with the lowest index.
-A token reads its entry like a piece. If the entry is still closed and
+issues a flush token for one closed entry. The entry is chosen a cycle
+ahead, as the closed entry with the lowest index other than the one
+offered in that cycle, so a token can find its entry already released or
+taken by a sliver, and it then does nothing. A token reads its entry like
+a piece. If the entry is still closed and
 holds a piece, the piece is sent with ``released`` set and the entry is
 cleared. Tokens use only idle slots, so they never delay a shot's pieces
 and never lower the throughput. A held piece of a closed column is sent

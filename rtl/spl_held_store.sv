@@ -715,9 +715,13 @@ module spl_held_store (
     end
   end
 
-  // The flush token marks its entry issued
+  // The flush token marks its entry issued, if the entry is still closed
   assign closed_next = state_closed;
-  assign tag_next    = state_tag | ({256{token_slot}} & token_entry);
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      tag_next[i] = state_tag[i] | (token_slot & token_entry[i] & state_closed[i]);
+    end
+  end
 
   logic state_clock;
 
@@ -738,6 +742,25 @@ module spl_held_store (
     end
   end
 
+  // The token is chosen a cycle ahead: the lowest pending index, other
+  // than the entry offered now, is registered as the next offer. Searched
+  // and marked in one cycle, the 256 entries formed a loop that missed the
+  // clock by 1.5 ns at global route. An offer can thus find its entry
+  // already released or taken, and its token then does nothing.
+  logic [255:0] offer;
+  logic         offer_valid;
+  logic [7:0]   offer_index;
+  logic [15:0]  offer_high;
+  logic [15:0]  offer_low;
+
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      token_entry[i] = offer_high[i / 16] & offer_low[i % 16];
+    end
+  end
+
+  assign offer = flush_pending & ~({256{offer_valid}} & token_entry);
+
   // Lowest pending index, by a tree of pairs
   for (genvar level = 0; level <= 8; level++) begin : lowest
     localparam int Nodes = 256 >> level;
@@ -745,7 +768,7 @@ module spl_held_store (
     logic [Nodes-1:0][7:0] index;
 
     if (level == 0) begin : leaf
-      assign any   = flush_pending;
+      assign any   = offer;
       assign index = '0;
     end else begin : pair
       for (genvar node = 0; node < Nodes; node++) begin : node_pair
@@ -755,30 +778,24 @@ module spl_held_store (
     end
   end
 
-  assign token_available = lowest[8].any[0];
-  assign token_index     = lowest[8].index[0];
-
-  // Nodes of the tree by level, zero above each level's width
-  logic [7:0][255:0] level_any;
-
-  for (genvar level = 0; level < 8; level++) begin : by_level
-    assign level_any[level] = 256'(lowest[level].any);
-  end
-
-  // The token's entry, one-hot: pending, with no pending entry at a lower
-  // index. The lower indices are the left siblings of the entry's nodes in
-  // the tree. A token is issued to it when token_slot is set, so the state
-  // update needs neither token_index nor token_available.
-  always_comb begin
-    for (int i = 0; i < 256; i++) begin
-      token_entry[i] = flush_pending[i];
-      for (int level = 0; level < 8; level++) begin
-        if (((i >> level) & 1) == 1) begin
-          token_entry[i] = token_entry[i] & ~level_any[level][(i >> level) - 1];
-        end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_valid <= 1'b0;
+      offer_index <= '0;
+      offer_high  <= '0;
+      offer_low   <= '0;
+    end else if (!stall) begin
+      offer_valid <= lowest[8].any[0];
+      offer_index <= lowest[8].index[0];
+      for (int j = 0; j < 16; j++) begin
+        offer_high[j] <= lowest[8].any[0] && (lowest[8].index[0][7:4] == 4'(j));
+        offer_low[j]  <= (lowest[8].index[0][3:0] == 4'(j));
       end
     end
   end
+
+  assign token_available = offer_valid;
+  assign token_index     = offer_index;
 
   // --------------------------------------------------------------------------
   // Outgoing piece

@@ -24,14 +24,14 @@ if [ $self_test = 1 ]; then
     fi
     store="$out/mutant.sv"
 fi
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module compare -j 4 --Mdir "$out/obj" -o compare \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module compare -j 4 --Mdir "$out/obj" -o held_store_compare \
     tests/held_store/compare.sv tests/held_store/reference.sv tests/held_store/models.sv \
     $store rtl/spl_sram_256x32.sv rtl/spl_clock_gate.sv > "$out/build.log" 2>&1
 seeds="1 2 3 4 5 6 7 8 9 10 11 12"
 [ $self_test = 1 ] && seeds=3
 failed=0
 for seed in $seeds; do
-    line=$("$out/obj/compare" +seed=$seed +cycles=300000 | grep '^seed ' || true)
+    line=$("$out/obj/held_store_compare" +seed=$seed +cycles=300000 | grep '^seed ' || true)
     echo "${line:-seed $seed: no result line}"
     case "$line" in
         *" merges 0 "*|*" tokens 0 "*|"") failed=1 ;;
