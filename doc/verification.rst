@@ -351,8 +351,8 @@ The bench sees only the ports, so the following are not checked directly.
 ------------
 
 ``signoff`` measures line and branch coverage over all twelve runs
-together. On the RTL of this revision the runs reach 100% of the 723
-lines and of the 254 branches, against the bar of 90%, with no exclusion.
+together. On the RTL of this revision the runs reach 100% of the 738
+lines and of the 256 branches, against the bar of 90%, with no exclusion.
 ``make bench`` runs the check with the bench and the mutants.
 
 2.8 Mutants
@@ -364,8 +364,8 @@ caught all 30 mutants of the general draw (three more were proved
 equivalent) and all 20 of the control draw, as it did on the RTL frozen
 at run 14 (two proved equivalent there). A draw before that listed the
 first survivor below, which no port can show. The second is left by the
-current draw, because its only effect is a delay that the specification
-allows.
+draw on the store with the registered token offer, because its only
+effect is a delay that the specification allows.
 
 ===============================  ================================================================
 Survivor                         Why no test catches it
@@ -374,25 +374,28 @@ Survivor                         Why no test catches it
 registered read enable of the    takes the word that the macro still holds from its last read,
 middle stage stuck at 1          and only items that do not use the store, or whose entry comes
                                  from the bypass, see such a cycle
-``spl_held_store`` of lane 0,    That entry is never marked as having its token, so the lane
-one bit of the token's one-hot   repeats tokens for it until the first one releases it. This
-entry held at 0 (entries 175     costs 3 cycles once in a drain (259 against 256 in the drain
-and 206)                         case), within the 300 of the rule, and the time of a released
-                                 piece is otherwise free
+``spl_held_store`` of lane 0,    An entry is not marked as having its token, so the lane offers
+the token slot stuck at 0 in     it again until the first token releases it. This costs a few
+one entry's mark                 cycles once in a drain, within the 300 of the rule, and the
+                                 time of a released piece is otherwise free
 ===============================  ================================================================
 
 The drain rule of section 2.1 catches the mutant that holds low the token
 slot of the cut stage in lane 3, which the bench missed while it only
 waited for the pieces to arrive. No closed entry of lane 3 is then marked
 as having its token, so the lane issues tokens for the same entry until
-the first one reaches the select stage, and the drain case takes 1,021
-cycles. A copy of the RTL with the whole one-hot entry of lane 0 held at 0
-but for index 0 takes 1,018 cycles and fails the same way. The flush case
-fills every store as well, but its drain of the same length stayed within
-the 2,500 cycles that the bench allows for the pieces. With the drain
-rule, the draw on the RTL of this revision caught 28 of the 30 general
-mutants (three more were proved equivalent), leaving the two one-hot bits
-of the table, and all 20 of the control draw.
+the first one reaches the select stage, and the drain case took 1,021
+cycles on the store that found the token in the same cycle. A copy of
+that store with the whole one-hot entry of lane 0 held at 0 but for
+index 0 took 1,018 cycles and failed the same way. The flush case fills
+every store as well, but its drain of the same length stayed within the
+2,500 cycles that the bench allows for the pieces. On that store the draw
+caught 28 of the 30 general mutants (three more were proved equivalent),
+leaving one bit each of the one-hot token entry of entries 175 and 206,
+and all 20 of the control draw. On the store with the registered token
+offer, the drain case takes 256 cycles, and the draw catches 29 of the 30
+general mutants (three more proved equivalent), leaving the mark of the
+table, and all 20 of the control draw.
 
 An earlier draw also left the collision read suppression (the compare of
 the write-back and read addresses stuck at 0). Only the memory wrapper's
