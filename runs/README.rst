@@ -83,6 +83,15 @@ Run        Stage                WNS (ns)  TNS (ns)   Hold (ns)   Overflow  DRC  
 19         clock trees          -0.85     -578       0.09        ..        ..     ..         51%          ..           Run 19 back end
 19         global route         -1.24     -1,295     0.10        40        ..     ..         ..           ..           Run 19 back end
 19         detailed route       -1.12     -654       0.02        40        ..     ..         ..           ..           Run 19 back end
+20         placement            -1.09     -36        -0.55       ..        ..     ..         ..           ..           Runs 20 to 23
+21         placement            -0.81     -27        -0.41       ..        ..     ..         ..           ..           Runs 20 to 23
+21         clock trees          -0.48     -35        0.09        ..        ..     ..         ..           ..           Runs 20 to 23
+21         global route         -1.50     -228       0.10        39        ..     ..         ..           ..           Runs 20 to 23
+21         detailed route       -1.18     -144       0.01        39        ..     ..         ..           ..           Runs 20 to 23
+21         antenna rounds       -1.67     -435       -0.17       39        ..     ..         ..           ..           Runs 20 to 23
+22         placement            -1.27     -19        -0.51       ..        ..     ..         ..           ..           Runs 20 to 23
+23         placement            -0.09     -0.4       -0.42       ..        ..     ..         ..           ..           Runs 20 to 23
+23         clock trees          -0.18     -2.4       -0.10       ..        ..     ..         ..           ..           Runs 20 to 23
 =========  ===================  ========  =========  ==========  ========  =====  =========  ===========  ===========  ========================
 
 3 Records
@@ -114,6 +123,8 @@ Run 19 back end: correlated wire estimates                RTL read stage, fitted
 Run 18 hand-off views against the block's timing          Liberty models against flat timing per port group and
                                                           corner, LEF against the floorplan
 Sign-off 3: run 18 with the repair after routing          the repair step's effect at sign-off, routing faults
+Runs 20 to 23: the held store's state and token loops     pending state action, token offer, comparison with the
+                                                          reference, routing trials, run 21 routed once
 ========================================================  =========================================================
 
 The picture of the placed cells and macros (``place.png``, run 17) is
