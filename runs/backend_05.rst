@@ -240,6 +240,16 @@ to the cut's boundaries (-0.12 ns) and the token offer's own register
 (-0.10 ns). Hold repair left one fast-corner endpoint at -0.10 ns (TNS
 -0.1 ns), for the global-route stage's hold repair.
 
+Run 23's global-route stage ended at -0.62 ns (TNS -24.6 ns), hold
++0.16 ns and +0.10 ns, with 34 overflow cells, against -1.50 ns (TNS
+-228 ns) on run 21. Setup repair reached -0.31 ns (TNS -22.0 ns), and
+the hold repair and its legalization lost the rest. The worst paths run
+from a cut stage's ``y_select`` to its ``cut_piece`` bits (-0.62 ns) and
+from the dispatch's broadcast record to a grid's ``delta_x`` (-0.45 ns).
+The run was stopped as its detailed routing began, to give sign-off 4
+the machine; its global-route database is kept for the next run of the
+route stage.
+
 7 Open
 ======
 

@@ -24,8 +24,8 @@ sign-off's extraction (`runs/rc_01.rst`), and the held-piece store
 applies each item's action a cycle later and chooses its flush token a
 cycle ahead (`runs/backend_05.rst`). Run 21 takes the store's first two
 steps through a single detailed route and sign-off (section 4 of that
-record); run 23, with the token offer, meets setup within 0.18 ns after
-the clock trees.
+record); run 23, with the token offer, reads -0.18 ns after the clock
+trees and -0.62 ns after global routing.
 
 ## Targets and results
 
@@ -41,8 +41,8 @@ extraction itself.
 | Core clock 7.27 ns, placed setup WNS at the slow corner | at least -0.36 ns at placement, 0 at sign-off | -0.09 ns (TNS -0.4 ns), fitted estimates (run 19: -0.41 ns, TNS -145 ns) | run 23 |
 | Setup after the clock tree, slow corner | 0 ns | -0.18 ns (TNS -2.4 ns), fitted estimates (run 19: -0.85 ns, TNS -578 ns) | run 23 |
 | Hold after the clock tree, slow and fast corners | 0 ns | +0.14 ns and -0.10 ns (one endpoint, TNS -0.1 ns), 2,359 hold buffers (119 on macro inputs) | run 23 |
-| Setup after global routing, slow corner | 0 ns | -1.24 ns (TNS -1,295 ns), fitted estimates; hold +0.11 ns and +0.10 ns with 808 more hold buffers (run 18: -0.98 ns with the platform's estimates) | run 19 back end |
-| Setup after detailed routing, sign-off's extraction, func | 0 ns | -1.12 ns (TNS -654 ns) before the repair after routing, -0.88 ns (TNS -263 ns) after it but before its rerouting; hold +0.02 ns and +0.04 ns (run 18 read the same way: -2.03 ns) | run 19 back end |
+| Setup after global routing, slow corner | 0 ns | -0.62 ns (TNS -24.6 ns), fitted estimates; hold +0.16 ns and +0.10 ns (run 19: -1.24 ns, TNS -1,295 ns) | run 23 |
+| Setup after detailed routing, sign-off's extraction, func | 0 ns | -1.18 ns (TNS -144 ns) routed once, -1.67 ns (TNS -435 ns) and fast hold -0.17 ns after three antenna rounds (run 19: -1.12 ns, TNS -654 ns) | run 21 |
 | Setup at sign-off, extracted, both modes | 0 ns | -2.03 ns func (2,434 endpoints), func recovery -0.20 ns; shift passes | run 18, sign-off 2 |
 | Hold at sign-off, slow and fast corners | 0 ns | pass in both modes | run 18, sign-off 2 |
 | Sustained throughput | at least 99% | 99.68% | bench `+test=sustained`, commit fff3bf8 |
