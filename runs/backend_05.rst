@@ -181,8 +181,10 @@ repair step inside the session                         ..            ..
 =====================================================  ============  ================
 
 Routing again in the same session, with nothing changed or with antenna
-diodes added, left the stored wires clean. The repair step is therefore
-the suspect. Its trial stopped with a segmentation fault inside
+diodes added, left the stored wires clean as read directly. Sign-off's
+check reads them back from DEF instead, and sign-off 4 (section 4)
+found the same minimum-area faults without any repair step, so these
+trials do not settle the cause. Its trial stopped with a segmentation fault inside
 ``repair_timing``, after two GRT-0304 warnings ("Fail to restore routing
 segments from guides"), two minutes into the step, so it gave no
 database. The repair step is
@@ -208,6 +210,52 @@ fast-corner hold by 0.17 ns (TNS -1.7 ns), after the timing repairs had
 ended. Antenna repair must move ahead of the last timing repair, to the
 global-route stage, where run 14's trial had not ended after 20 minutes
 with the overflow passes of that time.
+
+Sign-off 4 is the whole ``signoff run`` of run 21's final database,
+started by the make at 06:49. The verdicts that had come in when this
+record was written are listed in the following table.
+
+==============  =======  ==================================================================
+Check           Verdict  Figures
+==============  =======  ==================================================================
+slack           open     setup -1.18 ns in func at the slow corner, 516 endpoints, TNS
+                         -141.7 ns, worst ``u_shot_buffer.pin_valid`` to a queue clock
+                         gate's enable; fast hold -0.11 ns on 14 endpoints, worst a store's
+                         ``result_piece[24]`` to its bank 0 ``A_DIN[24]``
+electrical      open     7 pins over slew at the slow corner, all held-store macro
+                         ``B_ADDR`` pins (worst 1.21 ns against 0.595 ns); no capacitance
+                         fault
+antenna         pass     no violation after the three rounds
+parasitics      pass
+corners         pass
+grid            pass
+crossings       pass
+equiv           pass
+placement       pass
+bench           pass     16 of 16
+coverage        pass
+==============  =======  ==================================================================
+
+Sign-off's own extraction reads the setup miss at -1.18 ns, equal to the
+route stage's reading before the antenna rounds and 0.49 ns better than
+its reading after them. The fast hold misses at the macro data inputs
+come from the antenna rounds, which ran after the last hold repair. The
+lock item is not applicable in a clone outside the project's folder.
+
+The later verdicts: ``routing`` open with 15,469 Metal2, 2,813 Metal3
+and 810 Metal4 minimum-area faults and 15 spacing faults, ``drc`` open
+with 7 M2.a and 13 M2.b markers, ``clocks`` passing every item, so its
+pending row was taken out, and ``rtl``, ``gatesim``, ``macros``,
+``lvs``, ``power``, ``sdc``, ``constrained`` and ``exceptions`` passing.
+The ``ir`` item and the own checks had not ended when this record was
+written.
+
+The routing faults are of sign-off 3's kind and count, without any
+repair step. Sign-off's check reads the routes back from DEF, while the
+trials of section 5 read the database directly, so those trials do not
+clear the antenna rounds. Sign-off 2, with one antenna round, passed.
+The cause is open: three antenna rounds, or the way the stored wires
+read back through DEF after any routing after the first.
 
 6 Run 23
 ========

@@ -65,6 +65,7 @@ extraction itself.
 | DRC and LVS | clean | clean: no marker in the kit's main rules (the extra rules left out, as at a release), no open, short or port fault | run 18, sign-off 2 |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: open on slack, electrical, antenna and record | run 18, sign-off 2 |
 | Whole sign-off run with the repair after routing | SIGNOFF PASS | SIGNOFF FAIL, 22 passed: setup -2.93 ns (1,636 endpoints, TNS -501 ns), electrical, routing (19,476 faults, mostly minimum area) and DRC (12 markers) after the repair's second route, port-register skew 0.506 ns; antennas clean after three rounds | run 18, sign-off 3 (`runs/signoff_03.rst`) |
+| Whole sign-off run, routed once without the repair step | SIGNOFF PASS | not passed: setup -1.18 ns (516 endpoints, TNS -142 ns), fast hold -0.11 ns (14 macro data inputs, after the antenna diodes), 7 macro `B_ADDR` pins over slew, routing check 19,097 minimum-area and 15 spacing faults, DRC 20 Metal2 markers; clocks, antennas, LVS, equivalence, gate-level simulation pass; IR and own checks not yet read | run 21, sign-off 4 (`runs/backend_05.rst`) |
 
 The instance count is about twice the plan's estimate, with LANES = 4,
 and the placed design (with scan, ties and repair buffers) holds more
@@ -172,7 +173,13 @@ Each stage reruns only when the content of its inputs changes.
   5), so the repair step itself is the suspect; its trial on run 19
   stopped with a segmentation fault in `repair_timing` after GRT-0304
   warnings. It now runs only when the routed block misses, and run 21
-  was signed off with `ECO=0`, routed once.
+  was signed off with `ECO=0`, routed once. Sign-off 4 still found
+  19,097 minimum-area faults in sign-off's routing check (which reads
+  the routes back from DEF) after three antenna rounds, so the cause is
+  not the repair step alone; sign-off 2, with one antenna round, passed.
+- The antenna rounds after detailed routing (650 diodes on run 21) cost
+  0.49 ns of setup and 0.17 ns of fast hold after the last timing
+  repair; antenna repair has to move ahead of it.
 - The router of a new session reads a routed database back wrongly
   (DRT-1010 on paths with zero-extension points, then 1.19 million
   faults on run 18's clean routes), so any repair on sign-off's
