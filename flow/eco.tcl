@@ -1,83 +1,129 @@
 # ----------------------------------------------------------------------------
-# eco.tcl: repair with sign-off parasitics inside the detailed route
+# eco.tcl: repair of the routed block with sign-off's extraction
 # ----------------------------------------------------------------------------
 
-# Sourced by route_detail.tcl after the first detailed route. The router
-# reads a routed database of an earlier session back wrongly: on run 18 it
-# took paths with extension points for non-orthogonal wires (DRT-1010),
-# and with those nets laid again it still counted 1.19 million shorts and
-# spacing faults in wires that had none. So the repair runs in the session
-# that routed the block, whose router keeps its own copy of the routes and
-# follows the changes to the netlist, as it does for antenna diodes.
+# A stage of its own after detailed routing. It reads the routed database,
+# which the route stage writes before any extraction, with the parasitics
+# that the route stage extracted as sign-off does. A block that meets setup
+# and hold at both corners is passed on as routed. Otherwise cells are
+# resized and hold buffers added, only the changed cells are legalized, the
+# wires of every net whose pins changed or moved are taken out, and those
+# nets are routed again, globally and then in detail.
+
+source flow/settings.tcl
+source flow/load.tcl
+source flow/be_corners.tcl
+source flow/be_route.tcl
+thread_setup
+load_corners route
+set ::clock_tree_built 1
+read_constraints func
+set_rc
+set_routing_layers -signal $min_route-$max_route
+set_dont_use $dont_use
 
 set eco_report $report_dir/eco_stages.txt
 file delete $eco_report
-proc report_eco {title} {
+proc eco_note {text} {
     set handle [open $::eco_report a]
-    puts $handle "$title ([clock format [clock seconds] -format %H:%M:%S])"
-    foreach corner {slow fast} {
-        puts $handle [format "  %-4s wns %7.2f ns  tns %9.1f ns  hold %6.2f ns  hold tns %8.1f ns" $corner \
-            [corner_slack $corner max] [corner_tns $corner max] \
-            [corner_slack $corner min] [corner_tns $corner min]]
-    }
-    puts $handle [format "  cells %d" [llength [get_cells *]]]
+    puts $handle $text
     close $handle
+    puts "eco: $text"
 }
 
-extract_signoff $out_dir/eco_routed
-report_eco "routed, extracted"
+# Placement estimates stand for any net that the repair changes. With
+# global-route estimates the repair stopped on run 24 with RSZ-0074
+# ("Failed to build tree from global routes") on a net that the restored
+# routes reached at 1 of 4 pins. Every other net keeps the extracted values.
+estimate_parasitics -placement
+read_spef -corner slow $out_dir/route_slow.spef
+read_spef -corner fast $out_dir/route_fast.spef
+report_eco $eco_report "routed, extracted"
 
-# A block that meets setup and hold at both corners as sign-off extracts it
-# is left as routed: every repair here costs a second detailed route.
-set ::eco_needed 0
+set needed 0
 foreach corner {slow fast} {
     if {[corner_slack $corner max] < 0 || [corner_slack $corner min] < 0} {
-        set ::eco_needed 1
+        set needed 1
     }
 }
-set eco_skip ""
-if {!$::eco_needed} {
-    set eco_skip "no repair: setup and hold met at both corners"
+# ECO=0 in the environment passes a failing block on as routed
+if {$needed && [info exists ::env(ECO)] && $::env(ECO) eq "0"} {
+    eco_note "no repair: ECO=0"
+    set needed 0
+} elseif {!$needed} {
+    eco_note "no repair: setup and hold met at both corners"
 }
-
-# ECO=0 in the environment leaves a failing block as routed, so that a run
-# can be signed off as routed with a single detailed route
-if {$::eco_needed && [info exists ::env(ECO)] && $::env(ECO) eq "0"} {
-    set ::eco_needed 0
-    set eco_skip "no repair: ECO=0"
-}
-if {!$::eco_needed} {
-    set handle [open $eco_report a]
-    puts $handle $eco_skip
-    close $handle
-    return
+if {!$needed} {
+    file copy -force $out_dir/route.odb $out_dir/eco.odb
+    exit
 }
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
+# Pins and places of each signal net's cells, to find the nets whose
+# wires no longer fit after the repair
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+            [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return [lsort $pins]
+}
+set block [ord::get_db_block]
+set signatures [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    dict set signatures [$net getName] [net_signature $net]
+}
+
+# The macro output nets stay as the placement stage kept them: one short
+# wire from each macro output to its buffer
+set kept_nets {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend kept_nets $net
+        }
+    }
+}
+
 snapshot_cells
 global_route -start_incremental
 
-# Sizing only. On run 18's trial, repair_design here added 1,086 buffers
-# against estimated wires for their new nets; routed, some of them drove
-# up to 469 fF (wire23962, a buf_1 at 2.4 ns of slew), and sign-off read
-# -2.93 ns where the stage had read -0.81 ns.
+# Sizing only for setup. On run 18's trial, repair_design here added 1,086
+# buffers against estimated wires for their new nets; routed, some of them
+# drove up to 469 fF, and sign-off read -2.93 ns where the stage had read
+# -0.81 ns. A repair that stops with an error leaves the netlist as far as
+# it got, which is legalized and routed like a finished one.
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -max_iterations 300 -skip_buffering
-report_eco "after repair_timing -setup without buffering"
-repair_timing -hold -hold_margin 0.05
-report_eco "after repair_timing -hold"
+if {[catch {repair_timing -setup -repair_tns 100 -max_iterations 300 -skip_buffering \
+        -skip_buffer_removal -skip_gate_cloning} message]} {
+    eco_note "repair_timing -setup stopped: $message"
+}
+report_eco $eco_report "after repair_timing -setup, sizing only"
+if {[catch {repair_timing -hold -hold_margin 0.05} message]} {
+    eco_note "repair_timing -hold stopped: $message"
+}
+report_eco $eco_report "after repair_timing -hold"
 
 legalize_changed
 check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 
-# Cells that the repair added or resized
+# Cells that the repair added or resized, and the nets to route again
 set added 0
 set resized 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $::cell_masters $name]} {
         incr added
@@ -85,6 +131,43 @@ foreach inst [[ord::get_db_block] getInsts] {
         incr resized
     }
 }
-set handle [open $eco_report a]
-puts $handle "cells added $added, resized $resized"
-close $handle
+set changed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr changed
+}
+eco_note "cells added $added, resized $resized; nets routed again $changed"
+
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+
+# Antenna repair may put diodes on the kept nets, which a kept net would
+# refuse (ODB-0373)
+foreach net $kept_nets {
+    $net setDoNotTouch 0
+}
+
+set drt_flags [list \
+    -output_drc $report_dir/eco_drc.rpt \
+    -output_maze $out_dir/eco_maze.log \
+    -droute_end_iter 10 \
+    -verbose 1]
+detailed_route {*}$drt_flags
+antenna_rounds $report_dir/eco_antenna_rounds.txt 2 $drt_flags
+check_antennas -report_file $report_dir/eco_antennas.txt
+eco_note "router violations [drt::detailed_route_num_drvs], antenna violations [ant::antenna_violation_count]"
+
+# Written before the extraction, which drops the router's patches
+write_db $out_dir/eco.odb
+
+extract_signoff $out_dir/eco
+report_eco $eco_report "after routing the repair, extracted"

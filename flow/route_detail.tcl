@@ -1,10 +1,11 @@
 # ----------------------------------------------------------------------------
-# route_detail.tcl: detailed routing and antenna count
+# route_detail.tcl: detailed routing, antenna rounds and the routed reading
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
 source flow/load.tcl
 source flow/be_corners.tcl
+source flow/be_route.tcl
 thread_setup
 load_corners route_global
 set ::clock_tree_built 1
@@ -22,12 +23,6 @@ set drt_flags [list \
     -verbose 1]
 detailed_route {*}$drt_flags
 
-# Repair with sign-off parasitics, then the router lays the changed nets
-source flow/eco.tcl
-if {$::eco_needed} {
-    detailed_route {*}$drt_flags
-}
-
 # The macro output nets were kept from repair. Antenna repair may put
 # diodes on them, which a kept net would refuse (ODB-0373).
 foreach net [[ord::get_db_block] getNets] {
@@ -36,32 +31,26 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-# A diode added after detailed routing needs another routing pass. One
-# round left 19 nets on run 18, so rounds of check, repair and routing go
-# on until none is left, three at most.
-for {set round 1} {$round <= 3} {incr round} {
-    check_antennas
-    set left [ant::antenna_violation_count]
-    puts "antenna round $round: $left nets"
-    if {$left == 0} {
-        break
-    }
-    repair_antennas sg13g2_antennanp
-    detailed_route {*}$drt_flags
-}
+# A diode added after detailed routing needs another routing pass. The
+# global-route stage repairs antennas with a ratio margin, so that few nets
+# are left for these rounds; they go on until none is left, three at most.
+antenna_rounds $report_dir/route_antenna_rounds.txt 3 $drt_flags
 check_antennas -report_file $report_dir/route_antennas.txt
-extract_signoff $out_dir/eco_final
-report_eco "after routing the repair, extracted"
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
 
 set report $report_dir/route.txt
 set handle [open $report w]
 puts $handle "router violations [drt::detailed_route_num_drvs]"
 puts $handle "antenna violations [ant::antenna_violation_count]"
 close $handle
+if {[drt::detailed_route_num_drvs] || [ant::antenna_violation_count]} {
+    puts "routing left violations, see $report"
+}
+
+# The database is written before any extraction. extract_parasitics drops
+# the router's patches from the stored wires: runs 19 and 21 extracted in
+# this stage before writing route.odb, and sign-off's routing check then
+# found 19,476 and 19,097 markers, nearly all minimum-area faults.
+write_db $out_dir/route.odb
 
 # dbWire getLength returns an unconverted uint64 pointer in Tcl, which
 # stopped run 17 here (12:23) before route.odb was written; the router's
@@ -69,9 +58,8 @@ close $handle
 # only.
 report_design_area
 
-# Violations left are reported, and sign-off judges them
-if {[drt::detailed_route_num_drvs] || [ant::antenna_violation_count]} {
-    puts "routing left violations, see $report"
-}
-
-write_db $out_dir/route.odb
+# Sign-off's extraction of the routed block, which the repair stage reads
+set eco_report $report_dir/route_stages.txt
+file delete $eco_report
+extract_signoff $out_dir/route
+report_eco $eco_report "routed, extracted"
