@@ -93,29 +93,6 @@ global_route -allow_congestion -congestion_iterations 10 \
     -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
-# Repair with global-route parasitics
-# ----------------------------------------------------------------------------
-
-set stage_report $report_dir/route_global_stages.txt
-file delete $stage_report
-proc report_stage {title} {
-    set handle [open $::stage_report a]
-    puts $handle $title
-    foreach corner {slow fast} {
-        puts $handle [format "  %-4s wns %7.2f ns  tns %9.1f ns  hold %6.2f ns  hold tns %8.1f ns" $corner \
-            [corner_slack $corner max] [corner_tns $corner max] \
-            [corner_slack $corner min] [corner_tns $corner min]]
-    }
-    puts $handle [format "  cells %d" [llength [get_cells *]]]
-    close $handle
-}
-
-# Routed wires gave the reset tree 2.1 ns of slew and the macro data pins
-# 1 ns of hold miss on run 14, where nothing was repaired after this stage.
-estimate_parasitics -global_routing
-report_stage "after global routing"
-
-# ----------------------------------------------------------------------------
 # Antenna repair on the global routes
 # ----------------------------------------------------------------------------
 
@@ -164,11 +141,37 @@ proc legalize_diodes {} {
         check_placement -verbose
     }
 }
+# The first estimate registers the estimator's database callbacks, which
+# then mark every net that a diode joins as changed, and estimate_parasitics
+# does not clear those marks: with this repair after the first estimate,
+# run 25's first try stopped in repair_design with EST-0104 ("inconsistent
+# parasitics state"). So the repair comes before any estimate.
 snapshot_cells
 antenna_round "before timing repair" 3
 legalize_diodes
+
+# ----------------------------------------------------------------------------
+# Repair with global-route parasitics
+# ----------------------------------------------------------------------------
+
+set stage_report $report_dir/route_global_stages.txt
+file delete $stage_report
+proc report_stage {title} {
+    set handle [open $::stage_report a]
+    puts $handle $title
+    foreach corner {slow fast} {
+        puts $handle [format "  %-4s wns %7.2f ns  tns %9.1f ns  hold %6.2f ns  hold tns %8.1f ns" $corner \
+            [corner_slack $corner max] [corner_tns $corner max] \
+            [corner_slack $corner min] [corner_tns $corner min]]
+    }
+    puts $handle [format "  cells %d" [llength [get_cells *]]]
+    close $handle
+}
+
+# Routed wires gave the reset tree 2.1 ns of slew and the macro data pins
+# 1 ns of hold miss on run 14, where nothing was repaired after this stage.
 estimate_parasitics -global_routing
-report_stage "after repair_antennas"
+report_stage "after global routing and antenna repair"
 
 unset_case_analysis [get_ports scan_en]
 set_max_transition 0.75 [current_design]
