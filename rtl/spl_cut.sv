@@ -102,13 +102,13 @@ module spl_cut (
   assign inner_y       = ~delta_y & subfield_mask;
   assign left_width    = inner_x[15:0] + 16'd1;
   assign bottom_height = inner_y[15:0] + 16'd1;
-  assign right_width   = (delta_x_last[15:0] & subfield_mask[15:0]) + 16'd1;
-  assign top_height    = (delta_y_last[15:0] & subfield_mask[15:0]) + 16'd1;
 
   // Boundary register
   // The right and top pieces never come first, so the boundary behind them
-  // is added one edge after the grid register loads, and the adder stays
-  // off the path to the cut register.
+  // and their sizes are added one edge after the grid register loads, and
+  // those adders stay off the path to the cut register. With the sizes
+  // added beside the left and bottom ones, synthesis shared one adder
+  // between each pair and put the piece select ahead of its carry chain.
   logic [23:0] boundary_x;
   logic [23:0] boundary_y;
   logic        boundary_clock;
@@ -122,11 +122,15 @@ module spl_cut (
 
   always_ff @(posedge boundary_clock or negedge rst_n) begin
     if (!rst_n) begin
-      boundary_x <= '0;
-      boundary_y <= '0;
+      boundary_x  <= '0;
+      boundary_y  <= '0;
+      right_width <= '0;
+      top_height  <= '0;
     end else begin
-      boundary_x <= shot_x + inner_x + 24'd1;
-      boundary_y <= shot_y + inner_y + 24'd1;
+      boundary_x  <= shot_x + inner_x + 24'd1;
+      boundary_y  <= shot_y + inner_y + 24'd1;
+      right_width <= (delta_x_last[15:0] & subfield_mask[15:0]) + 16'd1;
+      top_height  <= (delta_y_last[15:0] & subfield_mask[15:0]) + 16'd1;
     end
   end
 
