@@ -95,6 +95,12 @@ Run        Stage                WNS (ns)  TNS (ns)   Hold (ns)   Overflow  DRC  
 23         global route         -0.62     -24.6      0.10        34        ..     ..         ..           ..           Runs 20 to 23
 24         global route         -0.62     -24.6      0.10        34        ..     ..         ..           ..           Runs 20 to 23
 24         detailed route       -0.94     -23.0      0.06        34        ..     ..         ..           ..           Runs 20 to 23
+25         clock trees          -0.18     -3.3       -0.10       ..        ..     ..         ..           ..           Runs 25 and 26
+25         global route         -0.33     -15.6      0.09        36        ..     ..         ..           ..           Runs 25 and 26
+25         detailed route       -0.68     -19.9      0.05        36        0      ..         ..           ..           Runs 25 and 26
+25         repair stage         -0.67     -8.6       0.05        36        0      ..         ..           ..           Runs 25 and 26
+26         clock trees          -0.29     -2.9       0.09        ..        ..     ..         ..           ..           Runs 25 and 26
+26         global route         -0.92     -39.9      -0.01       26        ..     ..         ..           ..           Runs 25 and 26
 =========  ===================  ========  =========  ==========  ========  =====  =========  ===========  ===========  ========================
 
 3 Records
@@ -128,6 +134,8 @@ Run 18 hand-off views against the block's timing          Liberty models against
 Sign-off 3: run 18 with the repair after routing          the repair step's effect at sign-off, routing faults
 Runs 20 to 23: the held store's state and token loops     pending state action, token offer, comparison with the
                                                           reference, routing trials, run 21 routed once
+Runs 25 and 26: the repair stage after routing and the    routed database written before extraction, repair stage
+cut sizes                                                 after routing, antenna repair on global routes, cut sizes
 ========================================================  =========================================================
 
 The picture of the placed cells and macros (``place.png``, run 17) is

@@ -1,0 +1,171 @@
+================================================================
+Runs 25 and 26: the repair stage after routing and the cut sizes
+================================================================
+
+1 Changes to the flow
+=====================
+
+Run 25 is a ``make signoff`` from a clean clone on a new machine, with
+8 threads a stage. It was started on commit 94ddd44 and brought forward
+to 85f63c0 after placement and to 576af37 after its global-route
+stage's first try (the last row below). Its clock-tree stage ran on
+85f63c0, whose clock-tree files equal 576af37's, and the later stages on
+576af37. The changes:
+
+========================================  ==========================================================
+Change                                    Cause
+========================================  ==========================================================
+The route stage writes ``route.odb``      sign-off's routing check: ``extract_parasitics`` drops the
+before any extraction (commit 85f63c0)    router's patches from the stored wires. Runs 19 and 21
+                                          extracted in the route stage before writing its database,
+                                          and sign-off 3 and sign-off 4 then found 19,476 and 19,097
+                                          routing faults, nearly all of them minimum-area faults
+The repair after routing is a stage of    in-session repair stopped twice: a segmentation fault on
+its own (``eco.odb``, ``flow/eco.tcl``)   run 19's trial and RSZ-0074 ("Failed to build tree from
+                                          global routes") on run 24
+The repair keeps placement estimates      RSZ-0074 came from global-route estimates of a net whose
+for the nets it changes, and the route    routes, restored from guides, reached 1 of its 4 pins
+stage's extraction for all others
+The wires of every net whose pins         the router lays those nets again from the incremental
+changed or moved are taken out            global route
+Antenna repair on the global routes       run 25's first try stopped in ``repair_design`` with
+before the first parasitic estimate       EST-0104 ("inconsistent parasitics state"): the estimator
+(commit 576af37)                          marks each net that a diode joins, and a full estimate
+                                          does not clear the marks
+========================================  ==========================================================
+
+Run 26 is a ``make back-end`` from a clean clone of commit 20d53ea, which
+adds one RTL change to run 25's files (section 4).
+
+2 Run 25
+========
+
+Stage times on this machine: synthesis 68 s, placement 567 s, clock
+trees 528 s, global route 1,179 s, detailed route with the antenna
+rounds 2,995 s, repair stage 1,775 s (run 24 on the earlier machine:
+180 s, 1,459 s, 1,368 s and 2,067 s for the first four).
+
+Global-route stage, slow corner, the fitted wire estimates:
+
+=========================================  ========  =========  =========  =========
+Point of the stage                         WNS (ns)  TNS (ns)   Hold slow  Hold fast
+=========================================  ========  =========  =========  =========
+after global routing and antenna repair    -3.20     -192.3     -0.39      -0.34
+after ``repair_design``                    -3.09     -262.1     -0.39      -0.34
+after setup repair                         -0.32     -22.4      -0.39      -0.34
+after hold repair                          -0.32     -22.3      -0.04      -0.17
+after legalization                         -0.95     -26.7      -0.04      -0.17
+after setup repair on the legal placement  -0.33     -13.7      -0.04      -0.17
+after hold repair on the legal placement   -0.33     -13.7      +0.15      +0.09
+after legalization and the second antenna  -0.33     -15.6      +0.15      +0.09
+round (end of stage)
+=========================================  ========  =========  =========  =========
+
+The antenna repair on the global routes found 342 nets before timing
+repair and left none (323 diodes, 28 s), and 17 nets after it (7
+diodes, 21 s); the stage ended with 1,612 diodes, 1,282 of them beside
+macro pins, and 36 global-route cells over capacity. Legalization after
+the first hold repair cost 0.63 ns, and the repair on the legal
+placement won it back (run 24's stage, which ended after that
+legalization, read -0.62 ns).
+
+Route stage: the router ended its ten passes with no violation. The
+antenna check then found 53 nets (run 21: 321), and the rounds left 2, 2
+and 1. The net left is a clock net, ``clknet_7_60_0_clk_regs``: a
+``sg13g2_buf_16`` drives five balancing buffers up to 700 um apart, and
+the input of ``clkpad_16020288`` reads a cumulative area ratio of 281.8
+on Metal3 against 200, with two diodes 11 um and 15 um from it.
+
+Repair stage (``eco_stages.txt``), slow corner, sign-off's extraction
+and, for the changed nets, placement estimates:
+
+===================================  ========  =========  =========  =========  =======
+Point of the repair stage            WNS (ns)  TNS (ns)   Hold slow  Hold fast  Cells
+===================================  ========  =========  =========  =========  =======
+routed, extracted                    -0.68     -19.9      +0.09      +0.05      101,504
+after setup repair, sizing only      -0.47     -2.1       +0.09      +0.05      101,504
+after hold repair                    -0.47     -2.1       +0.09      +0.05      101,504
+after routing the repair, extracted  -0.67     -8.6       +0.09      +0.05      101,507
+===================================  ========  =========  =========  =========  =======
+
+The repair resized 129 cells (131 up) and swapped pins on 115, took
+the wires of 500 nets out, and the router laid them again to no
+violation; the antenna rounds left the same clock net. It ran without
+an error in a new session on the routed database. Extracted again,
+the repair's gain is 0.01 ns of WNS and 11.3 ns of TNS: the placement
+estimates of the 500 changed nets promised 0.21 ns that their routes
+did not give.
+
+The worst classes of the routed block before the repair, slow corner
+(``route_func_timing.txt``):
+
+=============================================================  ==========
+Path                                                           Slack (ns)
+=============================================================  ==========
+lane 0 ``u_grid.mask_q[7]`` to ``u_cut.cut_piece[78]``         -0.68
+(the piece height)
+``u_shot_buffer.pin_valid`` to a queue clock-gate clone        -0.56
+lane 3 ``u_held_store.offer_high[5]`` to ``offer_low[10]``     -0.44
+``u_dispatch.broadcast_record[98]`` to lane 0                  -0.39
+``u_grid.cross_x``
+lane 1 ``u_held_store.result_release`` to ``u_weight.weight``  -0.35
+=============================================================  ==========
+
+3 The cut stage's piece sizes
+=============================
+
+On run 25's global-route database (placement estimates, the probe in a
+session of its own), the path from lane 0's ``u_cut.y_select`` to
+``cut_piece[79]``, the top bit of the piece height, ran through 30
+gates of a carry chain. The RTL selects between two sizes that are
+each added to 1: the bottom height from the grid register and the top
+height from the last delta. Synthesis shared one incrementer between
+them and put the select ahead of its carry chain. Timed without wires
+on the synthesized netlist (``sta``, slow corner):
+
+===========================================  ====================  ===================
+Path                                         Before (run 25 RTL)   After (commit 20d53ea)
+===========================================  ====================  ===================
+worst path from ``y_select``                 +1.10 ns              +5.08 ns
+worst path from ``x_select``                 +1.17 ns              +5.08 ns
+worst path to lane 0 ``cut_piece[79]``       +1.10 ns (from        +1.76 ns (from
+                                             ``y_select``)         ``delta_y[1]``)
+===========================================  ====================  ===================
+
+The right piece's width and the top piece's height now load with the
+boundary register, one edge after the grid register, as the boundary
+does, since those pieces never come first. The bench passed 16 of 16
+tests, coverage passed, and the mutants passed with the one listed
+survivor (29 of 30 in the general draw, 96.7%), on a scratch copy of
+that commit.
+
+4 Run 26
+========
+
+Run 26 runs the files of run 25 on the RTL of section 3. Its stage
+times: synthesis 90 s, placement 570 s, clock trees 667 s, global route
+1,968 s, beside run 25's routing.
+
+=========================================  ========  =========  =========  =========
+Point of the stage                         WNS (ns)  TNS (ns)   Hold slow  Hold fast
+=========================================  ========  =========  =========  =========
+clock trees (placement estimates)          -0.29     -2.9       +0.18      +0.09
+after global routing and antenna repair    -1.89     -244.2     -0.49      -0.34
+after setup repair                         -0.73     -41.0      -0.49      -0.34
+after hold repair and legalization         -0.71     -51.5      +0.21      -0.04
+after setup and hold repair on the legal   -0.58     -33.8      +0.21      -0.01
+placement
+after legalization and the second antenna  -0.92     -39.9      +0.21      -0.01
+round (end of stage)
+=========================================  ========  =========  =========  =========
+
+The y_select class is gone; the worst paths at the end of the stage are
+lane 0's ``u_grid.mask_q[5]`` to ``u_cut.boundary_y[20..23]`` (-0.92 ns to
+-0.67 ns, the boundary adder) and a held store's ``from_merged`` to
+``result_width[15]`` (-0.59 ns). The last legalization cost 0.34 ns,
+and the hold repair at the fast corner ended 0.01 ns short of its
+target. Run 25 read -0.18 ns after its clock trees and run 26 -0.29 ns,
+so the placement, not the RTL change, sets the larger part of this
+difference; a single run does not separate the two.
+
+.. The sections that follow are completed from the runs' reports.
