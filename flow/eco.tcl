@@ -40,7 +40,14 @@ read_spef -corner slow $out_dir/route_slow.spef
 read_spef -corner fast $out_dir/route_fast.spef
 report_eco $eco_report "routed, extracted"
 
-set needed 0
+# Slew and capacitance faults at the Liberty limits, with these parasitics
+proc electrical_faults {} {
+    return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+lassign [electrical_faults] slew_faults cap_faults
+eco_note "  slew faults $slew_faults, capacitance faults $cap_faults"
+
+set needed [expr {$slew_faults + $cap_faults > 0}]
 foreach corner {slow fast} {
     if {[corner_slack $corner max] < 0 || [corner_slack $corner min] < 0} {
         set needed 1
@@ -51,7 +58,7 @@ if {$needed && [info exists ::env(ECO)] && $::env(ECO) eq "0"} {
     eco_note "no repair: ECO=0"
     set needed 0
 } elseif {!$needed} {
-    eco_note "no repair: setup and hold met at both corners"
+    eco_note "no repair: setup, hold, slew and capacitance met at both corners"
 }
 if {!$needed} {
     file copy -force $out_dir/route.odb $out_dir/eco.odb
@@ -107,6 +114,17 @@ global_route -start_incremental
 # -0.81 ns. A repair that stops with an error leaves the netlist as far as
 # it got, which is legalized and routed like a finished one.
 unset_case_analysis [get_ports scan_en]
+
+# Slew and capacitance with a margin. On run 25 one held-store macro's
+# B_ADDR[1] read 0.88 ns of slew against its 0.60 ns limit once routed,
+# where the global-route estimates had met it.
+if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+    eco_note "repair_design stopped: $message"
+}
+report_eco $eco_report "after repair_design"
+lassign [electrical_faults] slew_faults cap_faults
+eco_note "  slew faults $slew_faults, capacitance faults $cap_faults"
+
 if {[catch {repair_timing -setup -repair_tns 100 -max_iterations 300 -skip_buffering \
         -skip_buffer_removal -skip_gate_cloning} message]} {
     eco_note "repair_timing -setup stopped: $message"
@@ -171,3 +189,5 @@ write_db $out_dir/eco.odb
 
 extract_signoff $out_dir/eco
 report_eco $eco_report "after routing the repair, extracted"
+lassign [electrical_faults] slew_faults cap_faults
+eco_note "  slew faults $slew_faults, capacitance faults $cap_faults"
