@@ -6,7 +6,7 @@ source flow/settings.tcl
 source flow/load.tcl
 source flow/be_corners.tcl
 thread_setup
-load_corners eco
+load_corners eco_hold
 set ::clock_tree_built 1
 read_constraints func
 set_rc
