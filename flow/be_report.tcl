@@ -11,12 +11,13 @@ set stage $::env(STAGE)
 set mode  $::env(MODE)
 load_corners $stage
 set ::clock_tree_built 1
-read_constraints $mode
 set_rc
 set_routing_layers -signal $min_route-$max_route
 
 # Placed wires are estimated, routed ones extracted as sign-off extracts
-# them: the kit's rules, capacitance times 1.12 slow and 0.88 fast
+# them: the kit's rules, capacitance times 1.12 slow and 0.88 fast. The
+# parasitics come before the constraints, which choose the reference pin
+# of the port budgets from the clock arrivals at the time they are read.
 if {$stage eq "cts"} {
     set parasitics "estimated from placement"
     estimate_parasitics -placement
@@ -24,6 +25,7 @@ if {$stage eq "cts"} {
     set parasitics "extracted with the kit's rules, capacitance x1.12 slow, x0.88 fast"
     extract_signoff $out_dir/${stage}_$mode
 }
+read_constraints $mode
 check_constraints $mode
 
 set report $report_dir/${stage}_${mode}_timing.txt

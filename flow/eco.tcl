@@ -14,10 +14,10 @@ source flow/settings.tcl
 source flow/load.tcl
 source flow/be_corners.tcl
 source flow/be_route.tcl
+source flow/be_eco.tcl
 thread_setup
 load_corners route
 set ::clock_tree_built 1
-read_constraints func
 set_rc
 set_routing_layers -signal $min_route-$max_route
 set_dont_use $dont_use
@@ -35,9 +35,13 @@ proc eco_note {text} {
 # global-route estimates the repair stopped on run 24 with RSZ-0074
 # ("Failed to build tree from global routes") on a net that the restored
 # routes reached at 1 of 4 pins. Every other net keeps the extracted values.
+# The extraction is read before the constraints, which choose the
+# reference pin of the port budgets from the clock arrivals at the time
+# they are read (runs 25 and earlier read them without any wire).
 estimate_parasitics -placement
 read_spef -corner slow $out_dir/route_slow.spef
 read_spef -corner fast $out_dir/route_fast.spef
+read_constraints func
 report_eco $eco_report "routed, extracted"
 
 # Slew and capacitance faults at the Liberty limits, with these parasitics
@@ -62,6 +66,9 @@ if {$needed && [info exists ::env(ECO)] && $::env(ECO) eq "0"} {
 }
 if {!$needed} {
     file copy -force $out_dir/route.odb $out_dir/eco.odb
+    foreach corner {slow fast} {
+        file copy -force $out_dir/route_$corner.spef $out_dir/eco_$corner.spef
+    }
     exit
 }
 
@@ -69,25 +76,8 @@ if {!$needed} {
 # Repair
 # ----------------------------------------------------------------------------
 
-# Pins and places of each signal net's cells, to find the nets whose
-# wires no longer fit after the repair
-proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-            [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    return [lsort $pins]
-}
 set block [ord::get_db_block]
-set signatures [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    dict set signatures [$net getName] [net_signature $net]
-}
+set signatures [net_signatures]
 
 # The macro output nets stay as the placement stage kept them: one short
 # wire from each macro output to its buffer
@@ -149,21 +139,7 @@ foreach inst [$block getInsts] {
         incr resized
     }
 }
-set changed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$net getName]
-    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr changed
-}
+set changed [reroute_changed $signatures]
 eco_note "cells added $added, resized $resized; nets routed again $changed"
 
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
