@@ -168,4 +168,84 @@ target. Run 25 read -0.18 ns after its clock trees and run 26 -0.29 ns,
 so the placement, not the RTL change, sets the larger part of this
 difference; a single run does not separate the two.
 
+5 Sign-off 5
+============
+
+Sign-off 5 is the whole ``signoff run`` of run 25's final database, run
+at 6 jobs beside run 26 (17:05 to 17:35), with the own checks after it.
+
+==============  =======  ==================================================================
+Check           Verdict  Figures
+==============  =======  ==================================================================
+slack           open     setup -0.669 ns in func at the slow corner, lane 0 ``y_select`` to
+                         ``cut_piece[79]``, 111 of 26,373 endpoints, TNS -9.85 ns; shift
+                         +0.69 ns; output hold -0.021 ns at the fast corner on 13
+                         ``piece_data`` ports (func and shift); hold +0.008 ns typical and
+                         +0.089 ns slow
+electrical      open     1 pin over slew: lane 0 bank 0 ``B_ADDR[1]``, 0.883 ns at the slow
+                         corner (limit 0.595 ns) and 0.535 ns at the typical (limit 0.476
+                         ns); no capacitance fault
+antenna         fail     1 net: ``clknet_7_60_0_clk_regs`` at ``clkpad_16020288/A``, ratio
+                         281.79 against 200 on Metal2
+routing         pass     no open, short or rule fault in 100,573 signal nets; the check
+                         fails only on its pending row, which is now removed
+drc             pass     0 markers in 590 rules of the kit's main deck; fails only on its
+                         pending row, now removed
+clocks          fail     port-register skew 0.596 ns against 0.5 at the slow corner
+                         (``u_shot_in.input_data[26]`` at 4.617 ns, mean 4.021 ns, 10 of
+                         1,240 port registers over; 0.427 ns typical, 0.326 ns fast);
+                         clock slew 170.2 ps against 150 ps at the typical corner on 3
+                         held-store register clock pins
+ir              pass     1.549% on VDD, 1.481% on VSS, at 304 mW of the power-virus run
+21 more          pass     design, size, structure, equiv, crossings, placement, bench, grid,
+                         coverage, macros, parasitics, corners, lvs, power, rtl, exceptions,
+                         constrained, sdc, gatesim, mutants, goals
+record          open     ``runs/signoff.csv`` is not recorded
+==============  =======  ==================================================================
+
+The routing check passes for the first time since sign-off 2, with
+sign-off 2's kind of database: written before any extraction. Sign-off
+3 and sign-off 4 had read databases written after ``extract_parasitics``
+in the route stage. The DRC's Metal2 markers of sign-off 4 are gone
+with them. Own checks on the same database: floorplan, taps, reset,
+scan and utilization pass (48.02% placed against 46 +- 2.5, 52.99%
+final, of which the clock trees add 3.38 points, hold padding 0.89,
+repair and resizing 0.55 and antenna diodes 0.15); the clock check fails
+on ``clknet_clk_macro_column_3``, which drives 13 pins against 8, and on
+the macro clock lead, 0.329 to 0.462 ns against 0.50 +- 0.15 ns; the
+register skew is 0.253 ns against 0.30 ns. Every own check failed on its
+broken input in the self-tests.
+
+6 Port budgets and the corners of a session
+===========================================
+
+The constraints refer each port budget to the register clock pin whose
+arrival lies nearest the mean, and they choose that pin when they are
+read. The flow's stages read them before any parasitics, and with both
+corners loaded; sign-off loads one corner a session and reads its
+extraction first. On run 25's repaired database, the output hold of
+``piece_data[117]`` read:
+
+==================================================================  ===========
+Session                                                             Slack (ns)
+==================================================================  ===========
+both corners, constraints before the extraction (the flow until     +0.070
+now)
+fast corner alone, constraints before the extraction                -0.135
+fast corner alone, extraction before the constraints                -0.021
+sign-off 5                                                          -0.021
+==================================================================  ===========
+
+The hold stage at the fast corner alone (``flow/eco_hold.tcl``, commit
+b32e604) reads the extraction first. Tried on run 25's repaired database
+(the commit's stage file, 6 threads), it read -0.021 ns (TNS -0.104 ns),
+added 90 hold cells, took out the wires of 180 nets, and the router laid
+them to no violation; the antenna rounds found 1 net and then none, so
+the clock net of section 2 was cleared too. Extracted again, fast hold
+read +0.048 ns. This trial database was not put through sign-off. The
+repair stage and the stage reports now read the parasitics before the
+constraints as well (commit 8dc3604): on run 25's final database the
+report then reads fast hold -0.03 ns and TNS -9.4 ns, against +0.05 ns
+and -8.6 ns before, and sign-off 5's -0.021 ns and -9.85 ns.
+
 .. The sections that follow are completed from the runs' reports.
