@@ -197,7 +197,7 @@ clocks          fail     port-register skew 0.596 ns against 0.5 at the slow cor
                          clock slew 170.2 ps against 150 ps at the typical corner on 3
                          held-store register clock pins
 ir              pass     1.549% on VDD, 1.481% on VSS, at 304 mW of the power-virus run
-21 more          pass     design, size, structure, equiv, crossings, placement, bench, grid,
+21 more         pass     design, size, structure, equiv, crossings, placement, bench, grid,
                          coverage, macros, parasitics, corners, lvs, power, rtl, exceptions,
                          constrained, sdc, gatesim, mutants, goals
 record          open     ``runs/signoff.csv`` is not recorded
