@@ -99,8 +99,11 @@ Run        Stage                WNS (ns)  TNS (ns)   Hold (ns)   Overflow  DRC  
 25         global route         -0.33     -15.6      0.09        36        ..     ..         ..           ..           Runs 25 and 26
 25         detailed route       -0.68     -19.9      0.05        36        0      ..         ..           ..           Runs 25 and 26
 25         repair stage         -0.67     -8.6       0.05        36        0      ..         ..           ..           Runs 25 and 26
+25         sign-off 5           -0.67     -9.9       -0.02       36        0      1.81       52.99%       1.55, 1.48   Runs 25 and 26
 26         clock trees          -0.29     -2.9       0.09        ..        ..     ..         ..           ..           Runs 25 and 26
 26         global route         -0.92     -39.9      -0.01       26        ..     ..         ..           ..           Runs 25 and 26
+26         detailed route       -0.95     -39.2      -0.05       26        0      ..         ..           ..           Runs 25 and 26
+26         repair stage         -0.96     -23.9      0.03        26        0      ..         ..           ..           Runs 25 and 26
 =========  ===================  ========  =========  ==========  ========  =====  =========  ===========  ===========  ========================
 
 3 Records

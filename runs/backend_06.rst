@@ -248,4 +248,34 @@ constraints as well (commit 8dc3604): on run 25's final database the
 report then reads fast hold -0.03 ns and TNS -9.4 ns, against +0.05 ns
 and -8.6 ns before, and sign-off 5's -0.021 ns and -9.85 ns.
 
+Run 26's route stage (the stage times: detailed route with the antenna
+rounds 3,243 s, repair stage 1,717 s, hold stage 36 s) read, with
+sign-off's extraction:
+
+=============================================  ========  =========  =========  =========
+Point                                          WNS (ns)  TNS (ns)   Hold slow  Hold fast
+=============================================  ========  =========  =========  =========
+routed, extracted (antenna rounds 40, 1, 1)    -0.95     -39.2      +0.15      -0.05
+repair stage, after ``repair_design``          -1.16     -94.6      +0.15      -0.05
+(placement estimates for 8 new cells' nets)
+after setup repair, sizing only                -0.46     -12.4      +0.15      -0.05
+after hold repair                              -0.46     -14.2      +0.15      +0.05
+after routing the repair (485 nets),           -0.96     -23.9      +0.17      +0.03
+extracted
+hold stage, fast corner alone (no repair)      ..        ..         ..         +0.005
+=============================================  ========  =========  =========  =========
+
+The repair stage's ``repair_design`` found no slew or capacitance fault
+under the extraction and still added 8 cells (fanout), which its
+placement estimates read 0.21 ns worse; the sizing then promised
+-0.46 ns, and the rerouted, extracted block gave -0.96 ns, no better
+than routed. As on run 25, the estimates of the changed nets do not
+hold once they are routed. The worst paths after routing are lane 0's
+``u_grid.mask_q[5]`` to ``u_cut.boundary_y[20..23]`` (-0.95 ns to
+-0.76 ns), lane 1's ``mask_q[8]`` to ``u_grid.cross_y`` (-0.78 ns), a held
+store's ``result_merge`` to ``u_weight.weight[3]`` (-0.66 ns) and
+``u_shot_in.input_data[25]`` to the broadcast record's end coordinate
+(-0.61 ns): the subfield mask, a static configuration copy, on adders
+into the grid and boundary registers.
+
 .. The sections that follow are completed from the runs' reports.
