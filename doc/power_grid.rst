@@ -162,10 +162,13 @@ VDD keeps 1.24 mV of margin and VSS 2.18 mV. VDD reaches its limit at
 =============
 
 The drop over the die is shown in the picture below for run 18,
-sign-off 2. The map gives the worst drop in each 10 um square, and the
+sign-off 2. The latest whole sign-off run, sign-off 6 on run 26, reads
+1.558% (18.70 mV) on VDD and 1.487% (17.85 mV) on VSS at 305.3 mW, with
+the same pattern and the worst nodes near the middle of the die (record
+"Runs 25 and 26", section 7); the figures of this record are run 18's. The map gives the worst drop in each 10 um square, and the
 contours are drawn every 1 mV.
 
-.. figure:: ../runs/ir_map.png
+.. figure:: ../runs/ir_map_run18.png
    :width: 100%
 
    Static drop of VDD (left) and VSS (right) at 287.9 mW, run 18,

@@ -104,6 +104,7 @@ Run        Stage                WNS (ns)  TNS (ns)   Hold (ns)   Overflow  DRC  
 26         global route         -0.92     -39.9      -0.01       26        ..     ..         ..           ..           Runs 25 and 26
 26         detailed route       -0.95     -39.2      -0.05       26        0      ..         ..           ..           Runs 25 and 26
 26         repair stage         -0.96     -23.9      0.03        26        0      ..         ..           ..           Runs 25 and 26
+26         sign-off 6           -0.96     -21.4      0.01        26        0      1.83       53.28%       1.56, 1.49   Runs 25 and 26
 =========  ===================  ========  =========  ==========  ========  =====  =========  ===========  ===========  ========================
 
 3 Records
@@ -143,5 +144,6 @@ cut sizes                                                 after routing, antenna
 
 The picture of the placed cells and macros (``place.png``, run 17) is
 made by ``make picture``, that of the final database without fill
-(``final.png``, run 18) by ``make picture-final``, and the IR map
-(``ir_map.png``, run 18, sign-off 2) by ``make ir-map``.
+(``final.png``, run 26) by ``make picture-final``, and the IR map
+(``ir_map.png``, run 26, sign-off 6) by ``make ir-map``; ``ir_map_run18.png`` is the
+same generator's map of run 18, sign-off 2, which the grid record reads.

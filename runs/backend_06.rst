@@ -278,4 +278,63 @@ store's ``result_merge`` to ``u_weight.weight[3]`` (-0.66 ns) and
 (-0.61 ns): the subfield mask, a static configuration copy, on adders
 into the grid and boundary registers.
 
-.. The sections that follow are completed from the runs' reports.
+7 Sign-off 6
+============
+
+Sign-off 6 is the ``make signoff`` of run 26 in its clone: the stages
+to detailed routing ran commit 20d53ea, the repair stage commit 66dd1f7,
+and the hold stage at the fast corner, fill, GDS and the sign-off run
+commit 0063bb6 (with that commit's pending rows), 18:07 to 18:35. It
+passes 24 checks and fails on four:
+
+==============  =======  ==================================================================
+Check           Verdict  Figures
+==============  =======  ==================================================================
+slack           open     setup -0.963 ns in func at the slow corner, lane 0
+                         ``u_grid.mask_q[5]`` to ``u_cut.boundary_y[23]``, 100 of 26,646
+                         endpoints, TNS -21.4 ns; hold passes at every corner (fast
+                         +0.005 ns)
+electrical      pass     no slew or capacitance fault; the check fails only on its pending
+                         row, now removed
+antenna         open     1 net, ``u_feedthrough.stage1_data[102]`` at a scan input of
+                         ``stage1_data[118]``, ratio 341.8 against 200 on Metal2
+clocks          open     port-register skew 0.692 ns against 0.5 at the slow corner
+                         (``u_shot_in.input_data[26]`` at 4.601 ns, mean 3.909 ns, 30 of
+                         1,239 over); clock slew 128.7 ps passes
+ir              pass     1.558% on VDD, 1.487% on VSS, at 305 mW
+record          open     ``runs/signoff.csv`` is not recorded
+==============  =======  ==================================================================
+
+Routing, DRC, LVS, equivalence, gate-level simulation, bench (16 of 16),
+coverage and mutants pass on the RTL of section 3. Own checks:
+floorplan, taps, reset, scan and utilization pass (48.13% placed, 53.28%
+final); the clock check fails on ``clknet_clk_macro_column_2`` (13 pins
+against 8) and the macro clock lead (0.296 to 0.412 ns against 0.50 +-
+0.15 ns); register skew 0.229 ns passes. The self-tests caught every
+broken input.
+
+8 Open
+======
+
+- Setup: the worst classes move with each placement. Run 25's routed
+  block missed on the shared incrementer (now removed), run 26's on the
+  subfield mask into the boundary and grid adders; the held stores'
+  offer and result paths and the dispatch's end coordinates follow at
+  -0.2 to -0.7 ns. The mask is a static copy of configuration; its
+  adders are the next RTL candidates.
+- Legalization after hold repair at global routing costs 0.3 to 0.6 ns on
+  each run; the second repair on the legal placement wins it back only
+  when its own legalization moves little (run 26: 0.34 ns lost again).
+- The repair stage resizes against placement estimates of the changed
+  nets, and rerouting those nets gives the gain back (runs 25 and 26). A
+  trial without any estimate stopped with a segmentation fault in
+  ``repair_timing``.
+- Port-register skew: ``u_shot_in.input_data[26]`` and its neighbours
+  are clocked up to 0.69 ns after the mean at the slow corner on both
+  runs; the clock-tree stage does not yet balance port registers apart.
+- The macro clock lead reads below 0.35 ns in the own check on both runs,
+  and a macro column's clock net drives 13 pins.
+- One antenna net is left after the rounds on each run, a different net
+  each time, on Metal2.
+- The hold stage repairs only a miss; run 26 passed with +0.005 ns, so
+  it has no margin.

@@ -17,7 +17,7 @@ final database and its taps. ``flow/ir_map.py`` makes the picture and
 the figures from these, in OpenROAD's Python on one thread, in 20 s::
 
     openroad -python -exit -threads 1 flow/ir_map.py SIGNOFF_OUTPUT FINAL.odb TAPS.toml \
-        runs/ir_map.png --label "run 18, sign-off 2"
+        runs/ir_map_run18.png --label "run 18, sign-off 2"
 
 The IR check was also run again on the same clone with ``signoff run
 signoff/leerfish_spl.toml -j 4 --only ir`` into a folder of its own. It
