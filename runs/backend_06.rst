@@ -313,7 +313,33 @@ against 8) and the macro clock lead (0.296 to 0.412 ns against 0.50 +-
 0.15 ns); register skew 0.229 ns passes. The self-tests caught every
 broken input.
 
-8 Open
+8 Run 27: the repair stage of commit 8dc3604
+============================================
+
+Run 27 is a clone of commit f138dc0 that starts from a copy of run 26's
+database folder, so that only the stages whose input files changed ran
+again: the stage reports, the repair stage (parasitics before the
+constraints, the shared net procedures), the hold stage, fill, GDS and
+sign-off. Run 26's routed block read -0.95 ns (TNS -37.5 ns) in the
+route stage's report with the parasitics read first, against TNS -39.2
+ns before.
+
+=============================================  ========  =========  =========  =========
+Point of the repair stage                      WNS (ns)  TNS (ns)   Hold slow  Hold fast
+=============================================  ========  =========  =========  =========
+routed, extracted                              -0.95     -37.5      +0.15      -0.05
+after ``repair_design``                        -1.16     -92.9      +0.15      -0.05
+after setup repair, sizing only                -0.46     -12.3      +0.15      -0.05
+after routing the repair, extracted            -0.98     -20.9      +0.17      +0.04
+hold stage, fast corner alone (no repair)      ..        ..         ..         +0.045
+=============================================  ========  =========  =========  =========
+
+The stage ran without an error in 1,655 s, and the repair stage's
+two-corner reading of fast hold (+0.04 ns) now agrees with the
+fast-corner stage's (+0.045 ns); run 26's stage had read +0.03 ns where
+the fast-corner stage read +0.005 ns.
+
+9 Open
 ======
 
 - Setup: the worst classes move with each placement. Run 25's routed
