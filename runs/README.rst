@@ -105,6 +105,8 @@ Run        Stage                WNS (ns)  TNS (ns)   Hold (ns)   Overflow  DRC  
 26         detailed route       -0.95     -39.2      -0.05       26        0      ..         ..           ..           Runs 25 and 26
 26         repair stage         -0.96     -23.9      0.03        26        0      ..         ..           ..           Runs 25 and 26
 26         sign-off 6           -0.96     -21.4      0.01        26        0      1.83       53.28%       1.56, 1.49   Runs 25 and 26
+27         repair stage         -0.98     -20.9      0.04        26        0      ..         ..           ..           Runs 25 and 26
+27         sign-off 7           -0.98     -20.9      0.04        26        0      1.83       53.27%       1.56, 1.49   Runs 25 and 26
 =========  ===================  ========  =========  ==========  ========  =====  =========  ===========  ===========  ========================
 
 3 Records

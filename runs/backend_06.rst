@@ -339,6 +339,18 @@ two-corner reading of fast hold (+0.04 ns) now agrees with the
 fast-corner stage's (+0.045 ns); run 26's stage had read +0.03 ns where
 the fast-corner stage read +0.005 ns.
 
+Sign-off 7 is the ``signoff run`` of run 27 (19:37 to 20:00): SIGNOFF
+OPEN, 25 checks passed, and every failing item stands on a pending row.
+Setup -0.983 ns in func at the slow corner (lane 0 ``u_grid.mask_q[5]``
+to ``u_cut.boundary_y[23]``, 94 of 26,646 endpoints, TNS -20.9 ns); hold
+passes at every corner (fast +0.045 ns); one antenna net,
+``u_feedthrough.stage1_data[102]``, as on sign-off 6; port-register skew
+0.696 ns (30 of 1,239 over); IR 1.558% on VDD and 1.487% on VSS at 305.2
+mW; electrical, routing, DRC, LVS, equivalence and gate-level simulation
+pass. The own clock check fails as on run 26 (13 pins on a macro column
+net, macro lead 0.296 to 0.412 ns); the other own checks and every
+self-test pass.
+
 9 Open
 ======
 

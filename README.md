@@ -23,6 +23,10 @@ stage after routing and the hold stage at the fast corner), both
 passes 24 checks, among them routing, DRC, LVS, equivalence, gate-level
 simulation, electrical, IR and power, and hold at every corner; it fails
 on setup (-0.963 ns), one antenna net and the port-register skew.
+Sign-off 7 (run 27: run 26's routed block through the repair stage of
+commit 8dc3604) reads setup -0.983 ns, hold +0.045 ns, and the same
+antenna net and skew, with every failing item on a pending row
+(SIGNOFF OPEN, 25 passed).
 
 ## Targets and results
 
