@@ -16,6 +16,7 @@ source flow/be_corners.tcl
 source flow/be_route.tcl
 source flow/be_eco.tcl
 source flow/be_trunk.tcl
+source flow/be_skew.tcl
 thread_setup
 load_corners route
 set ::clock_tree_built 1
@@ -105,6 +106,24 @@ set macro_offset 0.5
 set clock_report $report_dir/eco_clock.txt
 file delete $clock_report
 set taken [rebalance_routed clk 0.1 $macro_offset $clock_report]
+
+# Setup-driven skew, launch side (flow/be_skew.tcl): balancing buffers above
+# the launch registers of failing endpoints, where every register below
+# has the buffer's delay to spare. Hold is read with the scan enable free,
+# so that the scan paths of the shift mode count.
+set skew_report $report_dir/eco_skew.txt
+file delete $skew_report
+unset_case_analysis [get_ports scan_en]
+set skew_ends [failing_register_ends 1000]
+skew_note $skew_report "launch side: [llength $skew_ends] failing register endpoints"
+set skew_taken [skew_removals $skew_ends $skew_report]
+# An empty list would strip every buffer, the clock tree's too
+if {[llength $skew_taken]} {
+    remove_buffers {*}$skew_taken
+    incr taken [llength $skew_taken]
+}
+set_case_analysis 0 [get_ports scan_en]
+skew_note $skew_report "launch side: [llength $skew_taken] balancing buffers taken out"
 set balanced_nets [unroute_changed_nets $signatures]
 eco_note "clock balance: $taken balancing buffers taken out, [llength $balanced_nets] nets to route again"
 report_eco $eco_report "after the clock balance"
@@ -127,6 +146,17 @@ eco_note "antenna: $antenna_split gates of the routed block given a buffer of th
 # -0.81 ns. A repair that stops with an error leaves the netlist as far as
 # it got, which is legalized and routed like a finished one.
 unset_case_analysis [get_ports scan_en]
+
+# Setup-driven skew, capture side (flow/be_skew.tcl): a chain of buffers at
+# the clock pin of a failing endpoint's register, within the setup slack of
+# its own paths out and the hold at its inputs. Legalized and routed with
+# the repair below.
+set skew_ends [failing_register_ends 1000]
+skew_note $skew_report "capture side: [llength $skew_ends] failing register endpoints"
+set skew_added [skew_pads $skew_ends $skew_report]
+skew_note $skew_report "capture side: $skew_added buffers"
+eco_note "setup-driven skew: [llength $skew_taken] balancing buffers taken out, $skew_added buffers at clock pins"
+report_eco $eco_report "after the setup-driven skew"
 
 # Slew and capacitance with a margin. On run 25 one held-store macro's
 # B_ADDR[1] read 0.88 ns of slew against its 0.60 ns limit once routed,
