@@ -4,7 +4,7 @@
 
 .PHONY: ci model-test vectors bench synth scan floorplan pdn global-place place route-trial check-floorplan check-global-place picture \
         picture-final ir-map early \
-        views signoff clean held-store-compare
+        views signoff clean held-store-compare sustained power-virus
 
 include flow/Makefile.flow
 include checks/Makefile.checks
@@ -27,6 +27,20 @@ vectors:
 
 bench:
 	signoff run signoff/leerfish_spl.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff_bench
+
+# The bench's sustained-throughput and latency runs (+test=sustained and
+# +test=latency among its tests), with their figures in the report
+sustained:
+	signoff run signoff/leerfish_spl.toml -j 8 --only design,bench --out build/signoff_sustained
+	python3 -c "import json; f = json.load(open('build/signoff_sustained/report.json'))['figures']; \
+	    [print(k, v) for k, v in f.items() if k.startswith('bench_')]"
+
+# The power-virus workload (+test=virus, 20,000 cycles on the final
+# netlist), its power and the static IR drop of each rail
+power-virus: $(FLOW)/final.odb
+	signoff run signoff/leerfish_spl.toml -j 8 --only power,ir --out build/signoff_power
+	python3 -c "import json; f = json.load(open('build/signoff_power/report.json'))['figures']; \
+	    [print(k, v) for k, v in f.items() if k.endswith(('_mw', '_pct', '_mv')) or k.startswith('workload')]"
 
 synth:     $(FLOW)/synth.v
 scan:      $(FLOW)/scan.odb
