@@ -29,8 +29,6 @@ module spl_cut (
   input  logic [23:0] field_high_x,
   input  logic [23:0] field_low_y,
   input  logic [23:0] field_high_y,
-  input  logic [23:0] offset_x,
-  input  logic [23:0] offset_y,
   input  logic        token_available,
   input  logic [7:0]  token_index,
   output logic        token_issue,
@@ -113,27 +111,6 @@ module spl_cut (
   // between each pair and put the piece select ahead of its carry chain.
   logic [23:0] boundary_x;
   logic [23:0] boundary_y;
-  logic [15:0] step_x;
-  logic [15:0] step_y;
-
-  // Boundary step
-  // The boundary is shot + inner + 1 = (delta & ~mask) + offset + mask + 1,
-  // and offset + mask + 1 = offset | 2^s, since the offset is below 2^s and
-  // s is 4 to 15. The step is a function of the pass settings alone, so it
-  // is registered here and the boundary sum has two inputs instead of
-  // three. It follows a settings write one edge late: settings are written
-  // only while the block is idle, and a shot accepted on the write's edge
-  // reaches this stage through the input register, the shot buffer, the
-  // dispatch and the grid register, so it always meets the new step.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      step_x <= '0;
-      step_y <= '0;
-    end else begin
-      step_x <= offset_x[15:0] | subfield_bit[15:0];
-      step_y <= offset_y[15:0] | subfield_bit[15:0];
-    end
-  end
   logic        boundary_clock;
 
   spl_clock_gate u_boundary_gate (
@@ -150,8 +127,8 @@ module spl_cut (
       right_width <= '0;
       top_height  <= '0;
     end else begin
-      boundary_x  <= (delta_x & ~subfield_mask) + {8'h00, step_x};
-      boundary_y  <= (delta_y & ~subfield_mask) + {8'h00, step_y};
+      boundary_x  <= shot_x + inner_x + 24'd1;
+      boundary_y  <= shot_y + inner_y + 24'd1;
       right_width <= (delta_x_last[15:0] & subfield_mask[15:0]) + 16'd1;
       top_height  <= (delta_y_last[15:0] & subfield_mask[15:0]) + 16'd1;
     end

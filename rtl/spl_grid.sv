@@ -38,9 +38,7 @@ module spl_grid (
   output logic [23:0] field_low_x,
   output logic [23:0] field_high_x,
   output logic [23:0] field_low_y,
-  output logic [23:0] field_high_y,
-  output logic [23:0] offset_x,
-  output logic [23:0] offset_y
+  output logic [23:0] field_high_y
 );
 
   // --------------------------------------------------------------------------
@@ -141,6 +139,9 @@ module spl_grid (
   logic [20:0] in_delta_y_last;
 
   // Offsets count modulo the subfield pitch
+  logic [23:0] offset_x;
+  logic [23:0] offset_y;
+
   assign offset_x        = sf_offset_x & subfield_mask;
   assign offset_y        = sf_offset_y & subfield_mask;
   assign in_delta_x      = in_x - offset_x;

@@ -63,8 +63,6 @@ module spl_lane #(
   logic [23:0] field_high_x;
   logic [23:0] field_low_y;
   logic [23:0] field_high_y;
-  logic [23:0] offset_x;
-  logic [23:0] offset_y;
 
   spl_grid u_grid (
     .clk            (clk),
@@ -102,9 +100,7 @@ module spl_lane #(
     .field_low_x    (field_low_x),
     .field_high_x   (field_high_x),
     .field_low_y    (field_low_y),
-    .field_high_y   (field_high_y),
-    .offset_x       (offset_x),
-    .offset_y       (offset_y)
+    .field_high_y   (field_high_y)
   );
 
   // --------------------------------------------------------------------------
@@ -149,8 +145,6 @@ module spl_lane #(
     .field_high_x    (field_high_x),
     .field_low_y     (field_low_y),
     .field_high_y    (field_high_y),
-    .offset_x        (offset_x),
-    .offset_y        (offset_y),
     .token_available (token_available),
     .token_index     (token_index),
     .token_issue     (token_issue),
