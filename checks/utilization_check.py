@@ -36,8 +36,8 @@ GROWTH_NAMES = [
     (ANTENNA,   [r"macro_diode_", r"ANTENNA"]),
     (MACRO_OUT, [r"macro_out_"]),
     (HOLD,      [r"hold"]),
-    (CLOCK,     [r"clkbuf_", r"clkpad_", r"clksplit_", r"delaybuf_", r".*_clone\d+$"]),
-    (REPAIR,    [r"rebuffer", r"split", r"wire", r"max_length", r"fanout", r"load_slew", r"max_cap"]),
+    (CLOCK,     [r"clkbuf_", r"clkpad_", r"clksplit_", r"delaybuf_", r"skewpad_", r".*_clone\d+$"]),
+    (REPAIR,    [r"rebuffer", r"split", r"antsplit_", r"wire", r"max_length", r"fanout", r"load_slew", r"max_cap"]),
 ]
 
 ROW    = re.compile(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)")
