@@ -58,8 +58,9 @@ Setup and hold are the last figures of each stage, at the slow corner
 estimates at the clock-tree stage, global-route estimates at the
 global-route stage, and sign-off's extraction after detailed routing
 and at sign-off. Run 29's stages up to detailed routing equal run 26's
-to the byte. T3 is trial 3 of the repair stage (commit 237a62b) on run
-26's routed block. Runs 14 to 18
+to the byte, and so do run 32's. T3 and T4 are trials of the repair
+stage on run 26's routed block, T3 of commit 237a62b and T4 with the
+setup-driven clock skew step. Runs 14 to 18
 estimated with the platform's layer RC, which read sign-off's worst
 paths 1.27 ns optimistic on run 18; run 19 estimates with the values
 fitted to sign-off's extraction. Overflow is that of the global route,
@@ -121,6 +122,15 @@ Run        Stage                WNS (ns)  TNS (ns)   Hold (ns)   Overflow  DRC  
            stopped (fault)
 T3         repair stage         -0.85     -14.7      0.00        26        0      ..         ..           ..           Runs 27 to 30
 T3         sign-off 9           -0.85     -15.0      0.002       26        0      1.83       53.20%       1.55, 1.48   Runs 27 to 30
+T4         repair stage         -0.83     -8.2       0.00        26        0      ..         ..           ..           Runs 32 and 33
+33         clock trees          -0.39     -5.7       0.08        ..        ..     ..         ..           ..           Runs 32 and 33
+33         global route         -0.96     -59.7      -0.28       290       ..     ..         ..           ..           Runs 32 and 33
+33         detailed route       -1.07     -70.2      -0.21       290       0      ..         ..           ..           Runs 32 and 33
+33         repair stage,        ..        ..         ..          290       ..     ..         ..           ..           Runs 32 and 33
+           stopped
+32         detailed route       -0.95     -37.5      -0.05       26        0      ..         ..           ..           Runs 32 and 33
+32         repair stage         -0.83     -8.2       0.00        26        0      ..         ..           ..           Runs 32 and 33
+32         sign-off 10          -0.83     -8.6       0.004       26        0      1.83       53.22%       1.55, 1.48   Runs 32 and 33
 =========  ===================  ========  =========  ==========  ========  =====  =========  ===========  ===========  ========================
 
 3 Records
@@ -159,10 +169,14 @@ cut sizes                                                 after routing, antenna
 Runs 27 to 30: routed clock arrivals, the antenna split,  tree-stage estimates against routed arrivals, clock
 the boundary sum                                          balance on the routed block, antenna split, boundary sum
                                                           trial, synthesis target, sign-off 8
+Runs 32 and 33: the two-input boundary sum and            failing paths by clock arrival, the boundary sum routed,
+setup-driven clock skew                                   clock-pin buffers and buffers out by slack, sign-off 10
+Run 32 hand-off views against the block's timing          Liberty models against flat timing per port group and
+                                                          corner with and without derates, LEF against the floorplan
 ========================================================  =========================================================
 
 The picture of the placed cells and macros (``place.png``, run 17) is
 made by ``make picture``, that of the final database without fill
-(``final.png``, run 26) by ``make picture-final``, and the IR map
-(``ir_map.png``, run 26, sign-off 6) by ``make ir-map``; ``ir_map_run18.png`` is the
+(``final.png``, run 32) by ``make picture-final``, and the IR map
+(``ir_map.png``, run 32, sign-off 10) by ``make ir-map``; ``ir_map_run18.png`` is the
 same generator's map of run 18, sign-off 2, which the grid record reads.
