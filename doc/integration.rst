@@ -13,16 +13,19 @@ is fed at ten taps, and two clocks, ``clk`` at 7.27 ns and ``axi_aclk`` at
 (Leerfish-SPL multi-pass splitter) and the interface description
 (Leerfish-SPL interface).
 
-The figures in this description come from run 18, the latest run from a
-clean clone through the whole flow, and from sign-off 2, the sign-off run
-on run 18's final database (run records "Run 18 back end" and "Sign-off
-2"). The block is not signed off. Sign-off 2 ended with SIGNOFF FAIL, and
-the items that stand open are listed in section 11.
-
-The register file, the core reset control, the clock balancing and the
-repair steps of the back end have changed since run 18, and no full run
-has measured them yet. The pins, the supply taps, the floorplan and the
-constraints are the same as in run 18.
+The figures in this description come from sign-off 10, the latest whole
+sign-off run, and from the final database that it checked, which is that
+of run 32 (record "Runs 32 and 33", section 4). Run 32 is ``make signoff``
+from a clean clone of commit d01e8f8 with 8 threads a stage, brought to the
+content of commit f9dea39 ahead of its repair stage, so that the repair
+stage, which has the setup-driven clock skew step, and every later stage
+ran with that commit's files. Every stage input up to routing is the same
+in both commits, so a clean checkout of commit f9dea39 gives the same
+database at 8 threads. The project's own checks, the static IR analysis,
+the hand-off views, their comparison with flat timing and the scan chain
+lengths were all taken from that database. The block is not signed off.
+The sign-off run ended with SIGNOFF OPEN. No check failed outside the
+items that stand open, and those items are listed in section 11.
 
 2 Outline and pins
 ==================
@@ -34,13 +37,13 @@ The outline is a 3:2 rectangle of 3092.16 um by 2061.36 um (6.374 mm2),
 fixed at RTL freeze. Its origin is the lower-left corner, and coordinates
 below are in micrometres from that corner with the block in R0.
 The core is inset by 20.16 um in x and 22.68 um in y and measures
-3051.84 um by 2014.74 um (sign-off 2).
+3051.84 um by 2014.74 um.
 
-In run 18 the fifteen SRAM macros stand in five rows of three against the
-east core edge, from x = 662.88 um eastwards. The macro-free west column,
-612.7 um wide, holds the shot input, the feedthrough, the register file and the
-AXI slave. Cells and macros fill 50.67% of the core without fill in run 18
-(sign-off 2).
+The fifteen SRAM macros stand in five rows of three against the east core
+edge, from x = 662.88 um eastwards. The macro-free west column, 612.7 um
+wide, holds the shot input, the feedthrough, the register file and the AXI
+slave. In the final database cells and macros fill 53.22% of the core
+without fill, and 48.13% after placement.
 
 2.2 Pins
 --------
@@ -48,9 +51,9 @@ AXI slave. Cells and macros fill 50.67% of the core without fill in run 18
 Each signal pin is a rectangle that touches the outline. Pins on the
 north and south edges are on Metal2, 0.24 um wide and 0.84 um deep, at a
 pitch of 0.96 um. Pins on the east and west edges are on Metal3, 0.84 um
-deep and 0.24 um wide, at a pitch of 0.84 um. The pin groups of run 18's
-final DEF are listed in the following table, with the centre of the first
-and the last pin of each group.
+deep and 0.24 um wide, at a pitch of 0.84 um. The pin groups of the final
+DEF are listed in the following table, with the centre of the first and
+the last pin of each group.
 
 =====  ===================================================  ======  ========================
 Edge   Pins, in order                                       Layer   Place (um)
@@ -97,42 +100,52 @@ one the block was timed against. The two are timed as related clocks with
 all paths between them checked, and each has its own tree inside the
 block. In scan shift both run at 40 ns.
 
-At the slow corner the ``clk`` pin loads the top-level tree with 137 fF and
-the ``axi_aclk`` pin with 45 fF (Liberty views of run 18).
+At the slow corner the ``clk`` pin loads the top-level tree with 146 fF and
+the ``axi_aclk`` pin with 36 fF (Liberty views of the final database).
 
 3.2 Insertion delay
 -------------------
 
-The insertion delays of run 18 are listed in the following table in ns.
-The mean is sign-off 2's clock arrival, the mean over each clock's
-registers of the latency midway between early and late, with the kit's
-extraction (capacitance times 1.12 at the slow corner and 0.88 at the fast
-one) and the derates of the constraints. The minimum and maximum are the
-rising-edge clock-tree path arcs of the Liberty views, which come from the
-flow's nominal extraction. The port-register skew is sign-off 2's largest
-distance of a port register's clock from the mean (at most 0.5 ns).
+The insertion delays of the final database are listed in the following
+table in ns. The mean is the sign-off run's clock arrival, the mean over
+each clock's registers of the latency midway between early and late, with
+the kit's extraction (capacitance times 1.12 at the slow corner and 0.88
+at the fast one) and the derates of the constraints. The minimum and
+maximum are the rising-edge clock-tree path arcs of the Liberty views,
+which use the same extraction without the derates (section 10). The
+port-register skew is the sign-off run's largest distance of a port
+register's clock from the mean (at most 0.5 ns).
 
-============  ======  ==========  =========  =========  ===================
+============  ======  ==========  =========  =========  ==================
 Clock         Corner  Mean        Minimum    Maximum    Port-register skew
                       (sign-off)  (Liberty)  (Liberty)  (sign-off)
-============  ======  ==========  =========  =========  ===================
-``clk``       slow    4.228       3.110      4.490      0.483
-``clk``       typ     2.793       2.223      3.117      0.298
-``clk``       fast    1.970       1.680      2.343      0.208
-``axi_aclk``  slow    4.603       4.415      4.436      0.013
-``axi_aclk``  typ     2.839       2.773      2.785      0.006
-``axi_aclk``  fast    1.895       1.885      1.892      0.003
-============  ======  ==========  =========  =========  ===================
+============  ======  ==========  =========  =========  ==================
+``clk``       slow    3.886       3.174      4.316      0.589
+``clk``       typ     2.568       2.152      2.896      0.429
+``clk``       fast    1.811       1.550      2.081      0.330
+``axi_aclk``  slow    3.937       3.835      3.862      0.014
+``axi_aclk``  typ     2.431       2.375      2.392      0.009
+``axi_aclk``  fast    1.624       1.593      1.605      0.006
+============  ======  ==========  =========  =========  ==================
 
-The ``axi_aclk`` registers see their clock 0.375 ns after the mean of the
-``clk`` registers at the slow corner, 0.046 ns after at the typical corner
-and 0.074 ns before at the fast corner. The latest port register of
-``clk`` is ``u_shot_in.input_data[47]``, at 4.712 ns at the slow corner,
-behind two balancing buffers. The project's clock check on run 18's final
-database (slow corner, parasitics estimated from placement, no derate)
-puts the macro clock pins 0.438 to 0.525 ns ahead of the ``clk`` register
-median. Clock slew is at most 132.4 ps at the typical corner (sign-off 2,
-limit 150 ps).
+The ``axi_aclk`` registers see their clock 0.052 ns after the mean of the
+``clk`` registers at the slow corner, 0.136 ns before it at the typical
+corner and 0.187 ns before it at the fast corner. The latest port register
+of ``clk`` is ``u_shot_in.input_data[26]``, at 4.475 ns at the slow corner.
+It sits behind balancing buffers whose nets cross a macro row, which the
+repair stage's clock balance keeps. Six of the 1,239 port registers of
+``clk`` lie more than 0.5 ns from the mean at the slow corner, and none at
+the typical and fast corners. The project's clock check on the final
+database (slow corner, the sign-off extraction, no derate) reads the
+``clk`` registers from 3.622 ns to 4.557 ns, a register skew of 0.935 ns,
+and puts the macro clock pins 0.102 to 0.455 ns ahead of the register
+median (median 0.327 ns). The skew is wider than the 0.851 ns of sign-off 9
+(record "Runs 32 and 33", section 4) because the repair stage's
+setup-driven clock skew step delays chosen registers on purpose with
+buffers at their clock pins. The latest register of the check,
+``g_lane[1].u_lane.u_cut.cut_index[3]``, is clocked through such buffers.
+Port registers are left out of that step. Clock slew is at most 128.8 ps
+at the typical corner (limit 150 ps).
 
 The port budgets of section 5 count from the mean arrival. A top-level
 register that exchanges data with the block must therefore see its clock
@@ -143,31 +156,31 @@ of the budget.
 ---------------------------------
 
 The request, acknowledge and read-data paths between the two domains are
-timed as synchronous paths. Their worst slacks in sign-off 2 are listed in
-the following table. The sign-off timing table keeps only the worst path
-of each endpoint, so these are the worst crossing paths that it shows and
-not a full crossing report.
+timed as synchronous paths. Their worst slacks in the sign-off run are
+listed in the following table. The sign-off timing table keeps only the
+worst path of each endpoint, so these are the worst crossing paths that it
+shows and not a full crossing report.
 
-===========================  =====  ======  ==========  ========================================
-Direction                    Check  Corner  Slack (ns)  Path
-===========================  =====  ======  ==========  ========================================
-``axi_aclk`` to ``clk``      setup  slow    -0.030      ``u_axi_reset_sync.stage2`` to
-                                                        ``u_regs.pass_hit[41]``
-``axi_aclk`` to ``clk``      hold   fast    +0.091      ``u_axi_slave.access_address[0]`` to
-                                                        ``u_regs.pass_hit[13]``
-``clk`` to ``axi_aclk``      setup  slow    +2.703      ``u_regs.access_ack`` to
-                                                        ``u_axi_slave.axi_rdata[1]``
-``clk`` to ``axi_aclk``      hold   fast    +0.257      ``u_regs.access_read_data[31]`` to
-                                                        ``u_axi_slave.axi_rdata[31]``
-===========================  =====  ======  ==========  ========================================
+=======================  =====  ======  ==========  =========================================
+Direction                Check  Corner  Slack (ns)  Path
+=======================  =====  ======  ==========  =========================================
+``axi_aclk`` to ``clk``  setup  slow    +0.913      ``u_axi_reset_sync.stage2`` to
+                                                    ``u_regs.any_strobe``
+``axi_aclk`` to ``clk``  hold   fast    +0.075      ``u_axi_slave.access_address[5]`` to
+                                                    ``u_regs.global_hit[2]``
+``clk`` to ``axi_aclk``  setup  slow    +3.805      ``u_reset_control.core_reset_request`` to
+                                                    ``u_axi_slave.axi_rdata[13]``
+``clk`` to ``axi_aclk``  hold   fast    +0.246      ``u_reset_control.core_reset_request`` to
+                                                    ``u_axi_slave.core_reset_seen``
+=======================  =====  ======  ==========  =========================================
 
 The clock uncertainties of the constraints (0.22 ns for setup and 0.05 ns
 for hold) are already counted in these slacks. A phase error between the
 two clock pins adds to or takes from them one for one. If ``clk`` lags
-``axi_aclk`` at the pins by more than about 0.09 ns, hold fails at the
-fast corner. If ``axi_aclk`` lags ``clk`` by more than about 0.26 ns, hold
-fails the other way, and any lag of ``axi_aclk`` adds to the setup miss of
-the first row, which is part of the open setup item.
+``axi_aclk`` at the pins by more than 0.075 ns, hold fails at the fast
+corner. If ``axi_aclk`` lags ``clk`` by more than 0.246 ns, hold fails the
+other way, and any lag of ``axi_aclk`` also comes off the setup slack of
+the first row (+0.91 ns).
 
 4 Resets
 ========
@@ -179,9 +192,9 @@ a clock edge, and both clocks must run while either reset is asserted.
 
 At the pin each reset reaches only the first stage of its synchronizer.
 The constraints bound that path to 7.27 ns from the pin with the clock
-latency ignored, and check no hold on it. Sign-off 2 met the bound with
-2.34 ns to spare on ``rst_n`` and 1.71 ns on ``axi_aresetn`` at the slow
-corner.
+latency ignored, and check no hold on it. The sign-off run met the bound
+with 2.68 ns to spare on ``rst_n`` and 2.36 ns on ``axi_aresetn`` at the
+slow corner.
 
 The specification (Leerfish-SPL multi-pass splitter, section 9.2) sets
 no order between the two resets. A core reset is passed to the AXI domain
@@ -218,9 +231,10 @@ transfer from j + 4.
 
 With ``scan_mode`` high both synchronizers are bypassed, and each reset
 drives its tree straight from the pin. The shift constraints bound that
-path by the same 7.27 ns, which sign-off 2 met with 0.98 ns of recovery
-slack on ``rst_n`` at the slow corner. Both resets must be held steady
-while the shift clocks run, because their removal is not timed in shift.
+path by the same 7.27 ns, which the sign-off run met with 0.33 ns of
+recovery slack on ``rst_n`` at the slow corner. Both resets must be held
+steady while the shift clocks run, because their removal is not timed in
+shift.
 
 5 Port budgets
 ==============
@@ -231,16 +245,29 @@ while the shift clocks run, because their removal is not timed in shift.
 Each data port carries an input or output delay against its clock,
 counted from the mean clock arrival at the block's registers (section
 3.2) and not from the clock pin. The constraints take as reference the
-register nearest that mean at all corners, which in sign-off 2 was
-``u_feedthrough.stage1_data[93]`` for ``clk`` and
-``u_axi_slave.access_data[22]`` for ``axi_aclk``. An input delay is the
-part of the period that the outside takes before the data reaches the
-pin. An output delay is the part that the outside needs between the pin
-and the next edge. All minimum delays are 0 ns. An input must stay steady until the edge
-reaches the block's mean arrival, and an output changes no earlier than
-that.
+register nearest that mean over the corners of the timing session. An
+input delay is the part of the period that the outside takes before the
+data reaches the pin. An output delay is the part that the outside needs
+between the pin and the next edge. All minimum delays are 0 ns. An input
+must stay steady until the edge reaches the block's mean arrival, and an
+output changes no earlier than that.
 
-The functional budgets against which sign-off 2 timed the block are
+The sign-off run timed each corner in a session of its own, so its
+reference register differs by corner. Each lies within 0.006 ns of the
+mean at its corner, and they are listed in the following table.
+
+============  ======  ====================================================
+Clock         Corner  Reference register in the sign-off run
+============  ======  ====================================================
+``clk``       slow    ``u_regs.g_count[0].u_crossed_counter.low[5]``
+``clk``       typ     ``g_lane[1].u_lane.u_held_store.result_x[16]``
+``clk``       fast    ``g_lane[1].u_lane.u_held_store.delay1_entry[54]``
+``axi_aclk``  slow    ``u_axi_slave.access_data[25]``
+``axi_aclk``  typ     ``u_axi_slave.access_data[25]``
+``axi_aclk``  fast    ``u_axi_slave.axi_rdata[22]``
+============  ======  ====================================================
+
+The functional budgets against which the sign-off run timed the block are
 listed in the following table, with the fraction of the period that goes
 to the outside.
 
@@ -267,7 +294,7 @@ AXI outputs                        ``axi_aclk``  out        7.3         0.50
 
 Counted from the clock pin, an input may arrive as late as the mean
 arrival plus its budget. For ``shot_data`` at the slow corner that is
-4.23 + 2.9 = 7.13 ns after the edge at the pin, 0.14 ns before the next
+3.89 + 2.9 = 6.79 ns after the edge at the pin, 0.48 ns before the next
 one.
 
 In scan shift the data and scan ports have 16.0 ns against their clock
@@ -279,47 +306,46 @@ interface description lists a shift budget of 16 ns for both, which the
 constraints do not apply.
 
 The constraints drive each input with ``sg13g2_buf_4`` and load each
-output with 20 fF. The Liberty views of run 18 give 4.4 to 12.8 fF on
-data inputs at the slow corner, and 0 fF on the eight inputs that no
-register reads (``axi_awaddr[1:0]``, ``axi_araddr[1:0]`` and
-``axi_wdata[31:28]``).
+output with 20 fF. The Liberty views give 4.5 to 29.5 fF on data inputs
+at the slow corner, and 0 fF on the eight inputs that no register reads
+(``axi_awaddr[1:0]``, ``axi_araddr[1:0]`` and ``axi_wdata[31:28]``).
 
 5.2 Slack at the boundary
 -------------------------
 
-The worst slack of each port group in the functional mode of sign-off 2
-is listed in the following table, setup at the slow corner and hold at
-the fast corner. As in section 3.3, only the worst path of each endpoint
-is counted.
+The worst slack of each port group in the functional mode of the sign-off
+run is listed in the following table, setup at the slow corner and hold
+at the fast corner. As in section 3.3, only the worst path of each
+endpoint is counted.
 
-=================================  ===============  ===============
-Ports                              Setup slow (ns)  Hold fast (ns)
-=================================  ===============  ===============
-``shot_valid``, ``shot_data``      +0.030           +0.201
-``shot_ready``                     +2.666           +0.442
-``piece_ready``                    -0.598           +0.379
-``piece_valid``, ``piece_data``    +2.095           +0.049
-``pchk_in_*``                      +1.185           +0.211
-``pchk_out_*``                     +2.021           +0.254
-AXI inputs                         +4.154           +0.103
-AXI outputs                        +4.984           +0.181
-``scan_in``                        +1.498           +0.183
-``scan_out``                       +2.100           +0.180
-``rst_n``                          +2.337           not timed
-``axi_aresetn``                    +1.710           not timed
-=================================  ===============  ===============
+===============================  ===============  ==============
+Ports                            Setup slow (ns)  Hold fast (ns)
+===============================  ===============  ==============
+``shot_valid``, ``shot_data``    +0.739           +0.135
+``shot_ready``                   +3.428           +0.189
+``piece_ready``                  -0.161           +0.167
+``piece_valid``, ``piece_data``  +1.758           +0.139
+``pchk_in_*``                    +1.729           +0.108
+``pchk_out_*``                   +2.185           +0.243
+AXI inputs                       +4.265           +0.145
+AXI outputs                      +5.414           +0.176
+``scan_in``                      +1.972           +0.149
+``scan_out``                     +2.228           +0.256
+``rst_n``                        +2.675           not timed
+``axi_aresetn``                  +2.357           not timed
+===============================  ===============  ==============
 
-``piece_ready`` misses its budget. In sign-off 2, 187 endpoints whose
-worst path starts at ``piece_ready`` fail at the slow corner, the worst by
-0.60 ns from ``piece_ready[2]`` to a clock-gate enable of lane 2's output
-slots. The input passes at the typical (+0.98 ns) and fast (+1.86 ns)
-corners. Until the block is repaired, the top level must deliver
-``piece_ready`` with an input delay of no more than 3.0 ns at the slow
-corner. ``shot_data`` meets its budget by 0.03 ns, on
-``u_shot_in.input_data[47]``, whose clock arrives late behind the balancing
-buffers of section 3.2. In shift all data and scan ports meet their
-budgets with at least 19.6 ns of setup slack, and hold is the same as in
-the functional mode.
+``piece_ready`` misses its budget. In the sign-off run three endpoints
+whose worst path starts at ``piece_ready`` fail at the slow corner. All
+three start at ``piece_ready[3]`` and end at clock-gate enables of lane
+3's output slot 0, the worst by 0.161 ns. The input passes at the typical
+(+1.203 ns) and fast (+1.975 ns) corners. Until the block is repaired, the
+top level must deliver ``piece_ready`` with an input delay of no more than
+3.43 ns at the slow corner. Of the other inputs, ``shot_valid`` has the
+least setup slack, 0.739 ns into ``u_shot_in.shot_ready``. In shift all
+data and scan ports meet their budgets with at least 20.17 ns of setup
+slack, and their hold at the fast corner is the same as in the functional
+mode to within 0.1 ps.
 
 6 Pattern-check feedthrough
 ===========================
@@ -333,14 +359,14 @@ cycles and no back-pressure, and a chain of blocks on the bus must
 count those two cycles for this one. A core reset clears both stages, and
 the outputs read zero for two edges after the reset ends.
 
-In run 18 the first stage stands at y 1515.8 to 1546.0 um and the second
-at y 510.3 to 540.5 um, both within x 53.8 to 327.4 um and under the
-feedthrough pins. The three wire segments, from the north pins to the
-first stage, between the stages and from the second stage to the south
-pins, are about 530 um, 1,000 um and 525 um long. Inputs and outputs
-have a budget of 3.3 ns (section 5.1). Sign-off 2 met it with 1.19 ns on
-the inputs and 2.02 ns on the outputs at the slow corner, and held with
-0.21 ns and 0.25 ns at the fast corner.
+In the final database the first stage stands at y 1504.4 to 1553.6 um and
+the second at y 510.3 to 540.5 um, both within x 53.8 to 328.8 um and
+under the feedthrough pins. The three wire segments, from the north pins
+to the first stage, between the stages and from the second stage to the
+south pins, are about 530 um, 1,000 um and 525 um long. Inputs and outputs
+have a budget of 3.3 ns (section 5.1). The sign-off run met it with
+1.73 ns on the inputs and 2.19 ns on the outputs at the slow corner, and
+held with 0.11 ns and 0.24 ns at the fast corner.
 
 7 Scan
 ======
@@ -351,26 +377,27 @@ the inputs and 2.02 ns on the outputs at the slow corner, and held with
 Scan is full. Every flop of the block is on one of eight chains, and chain
 n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains are stitched
 after global placement in a serpentine over horizontal strips of 40 um,
-seven on ``clk`` and one on ``axi_aclk``. Their lengths in the scan report
-of run 18 are listed in the following table.
+seven on ``clk`` and one on ``axi_aclk``. Their lengths in the flow's scan
+report are listed in the following table.
 
 =====  ============  ======
 Chain  Clock         Flops
 =====  ============  ======
-0      ``clk``       1,671
-1      ``clk``       1,672
-2      ``clk``       1,671
-3      ``clk``       1,672
-4      ``clk``       1,671
-5      ``clk``       1,672
-6      ``clk``       1,672
+0      ``clk``       1,780
+1      ``clk``       1,780
+2      ``clk``       1,780
+3      ``clk``       1,780
+4      ``clk``       1,780
+5      ``clk``       1,780
+6      ``clk``       1,781
 7      ``axi_aclk``  89
-total                11,790
+total                12,550
 =====  ============  ======
 
-The macros are on no chain. A load of the longest chain takes 1,672 shift
-cycles, 66.9 us at 40 ns. The project's scan check shifted 128 bits
-through each chain of run 18's final netlist and received them as sent.
+The macros are on no chain. A load of the longest chain takes 1,781 shift
+cycles, 71.2 us at 40 ns. The project's scan check shifted 128 bits
+through each chain of the final netlist and received them as sent, after
+exactly the number of cycles in the table.
 
 7.2 Modes
 ---------
@@ -389,8 +416,8 @@ shift       1            1              40 for both             16.0 ns
 straight from the pins. ``scan_en`` is the test enable of every clock gate
 and holds the macros disabled. A capture cycle, with ``scan_mode`` high
 and ``scan_en`` low, is not a mode of the constraints, and its timing is
-not yet measured. Sign-off 2 compared the netlists for equivalence with
-``scan_en`` and ``scan_mode`` at 0 and left the scan outputs out.
+not yet measured. The sign-off run compared the netlists for equivalence
+with ``scan_en`` and ``scan_mode`` at 0 and left the scan outputs out.
 
 8 Power
 =======
@@ -404,24 +431,25 @@ TopMetal1 along the east and west. Inside it each rail has a mesh of 4 um
 stripes at a pitch of 60 um on TopMetal1 (north-south) and TopMetal2
 (east-west). The rails are fed at five taps each on the TopMetal2 sides
 of the ring, at sixths of the die width. The taps written by the power
-grid stage of run 18, which equal the sources of the sign-off
-configuration, are listed in the following table. Each tap is a 5 um
-square on TopMetal2 centred on its point.
+grid stage, which equal the sources of the sign-off configuration, are
+listed in the following table with the current that each carries in the
+static analysis of section 8.2. Each tap is a 5 um square on TopMetal2
+centred on its point.
 
-====  =====  ========  ========
-Rail  Edge   x (um)    y (um)
-====  =====  ========  ========
-VDD   north  515.36    2051.42
-VDD   north  1546.08   2051.42
-VDD   north  2576.80   2051.42
-VDD   south  1030.72   8.68
-VDD   south  2061.44   8.68
-VSS   north  1030.72   2044.42
-VSS   north  2061.44   2044.42
-VSS   south  515.36    15.68
-VSS   south  1546.08   15.68
-VSS   south  2576.80   15.68
-====  =====  ========  ========
+====  =====  ========  ========  ============
+Rail  Edge   x (um)    y (um)    Current (mA)
+====  =====  ========  ========  ============
+VDD   north  515.36    2051.42   43.6
+VDD   north  1546.08   2051.42   48.9
+VDD   north  2576.80   2051.42   47.1
+VDD   south  1030.72   8.68      54.7
+VDD   south  2061.44   8.68      59.0
+VSS   north  1030.72   2044.42   52.2
+VSS   north  2061.44   2044.42   56.7
+VSS   south  515.36    15.68     44.9
+VSS   south  1546.08   15.68     51.4
+VSS   south  2576.80   15.68     48.1
+====  =====  ========  ========  ============
 
 The top-level grid must connect at these points. Sign-off computed the
 drop with ideal supplies at these ten points, so a connection elsewhere,
@@ -430,38 +458,40 @@ or at fewer of them, is not covered by the figures of section 8.2.
 8.2 Static drop
 ---------------
 
-The static drop of sign-off 2 is listed in the following table. The power
-is that of the ``+test=virus`` workload at the typical corner, 287.88 mW,
-of which 91.2 mW is clock power and 88.6 mW macro power. The limit of 2%
-at 1.25 times the power-virus power is held as 1.6% at that power,
-because static drop is linear in current.
+The static drop of the final database is listed in the following table.
+The power is that of the ``+test=virus`` workload at the typical corner,
+303.92 mW, of which 100.1 mW is clock power and 88.3 mW macro power. The
+limit of 2% at 1.25 times the power-virus power is held as 1.6% at that
+power, because static drop is linear in current.
 
-====  ========  ===========  =========  ====================================
+====  ========  ===========  =========  ==================================================
 Rail  Drop (%)  Drop (mV)    Limit (%)  Worst point (um)
-====  ========  ===========  =========  ====================================
-VDD   1.50      18.0         1.6        2741.52, 668.55 (lane 2 clock buffer)
-VSS   1.42      17.0         1.6        2184.24, 1398.21 (lane 1 clock buffer)
-====  ========  ===========  =========  ====================================
+====  ========  ===========  =========  ==================================================
+VDD   1.550     18.6         1.6        2562.00, 660.99 (clock buffer 53 um below lane 2's
+                                        held-piece bank 2)
+VSS   1.480     17.8         1.6        1762.40, 1360.90 (lane 1's held-piece bank 1)
+====  ========  ===========  =========  ==================================================
 
-At that power each rail carries about 0.24 A (287.88 mW at 1.20 V). The
-current of each tap, electromigration against a limit and dynamic drop
-are not yet measured.
+Both worst points lie far from the taps, 822 um (VDD) and 746 um (VSS)
+from the nearest one. Each rail carries 253.3 mA in all (303.92 mW at
+1.20 V), and a single tap carries 43.6 to 59.0 mA (section 8.1).
+Electromigration against a limit and dynamic drop are not yet measured.
 
 9 Layers
 ========
 
 The block uses all seven metal layers of the kit as listed in the following
-table, with the signal wire of sign-off 2.
+table, with the signal wire of the sign-off run.
 
 =========  ================================================  ========
 Layer      Use in the block                                  Signal
                                                              wire (m)
 =========  ================================================  ========
 Metal1     cell rails (0.44 um) and cell pins                0
-Metal2     signals, north and south pins                     1.48
-Metal3     signals, east and west pins                       3.23
-Metal4     signals, macro supply pins                        1.48
-Metal5     signals, supply stripes over the macros (2 um at  2.36
+Metal2     signals, north and south pins                     1.52
+Metal3     signals, east and west pins                       3.34
+Metal4     signals, macro supply pins                        1.55
+Metal5     signals, supply stripes over the macros (2 um at  2.33
            a pitch of 30 um)
 TopMetal1  supply ring (east and west) and mesh              0
 TopMetal2  supply ring (north and south), mesh and taps      0
@@ -471,21 +501,22 @@ Signals route on Metal2 to Metal5. The macros block Metal1 to Metal4, so
 over a macro row a signal runs east-west on Metal5, and north-south wires
 use the west column or the channels between the macros.
 
-No layer is left free over the block. The abstract LEF of run 18 carries
-an obstruction over the whole outline on all seven layers from Metal1 to
-TopMetal2, because it is written with the occupied layers bloated, so
-top-level wires must route around the block. The LEF draws the VDD and
-VSS pins on Metal1, Metal5, TopMetal1 and TopMetal2.
+No layer is left free over the block. The abstract LEF of the final
+database carries an obstruction over the whole outline on all seven layers
+from Metal1 to TopMetal2, because it is written with the occupied layers
+bloated, so top-level wires must route around the block. The LEF draws the
+VDD and VSS pins on Metal1, Metal5, TopMetal1 and TopMetal2.
 
 10 Hand-off views
 =================
 
 ``make views`` writes the hand-off views from the flow's final database
 to ``build/flow/views``. It needs ``build/flow/final.gds`` and runs after
-``make signoff``, which builds the back end and runs sign-off. As long as
-the block fails sign-off, ``make signoff`` ends with an error, so the views
-are made by a second command rather than as a second goal of the same
-make:
+``make signoff``, which builds the back end and runs sign-off and the
+project's own checks. ``make signoff`` ends with an error when sign-off
+fails or one of the own checks fails, as the clock check does on the final
+database (section 11), so the views are made by a second command rather
+than as a second goal of the same make:
 
 .. code-block:: sh
 
@@ -494,8 +525,9 @@ make:
 
 Each view is written in an OpenROAD session of its own (``VIEW`` set to
 ``abstract``, ``slow``, ``typ`` or ``fast``), because with several corners
-loaded the fast model would take the slow clock-to-output. Run 18's views
-took about 20 minutes. They are listed in the following table.
+loaded the fast model would take the slow clock-to-output. The views of
+the final database took about 6 minutes. They are listed in the following
+table.
 
 ===============================  ===============================================
 File                             Content
@@ -504,77 +536,118 @@ File                             Content
 ``leerfish_spl.lef``             abstract, SIZE 3092.16 BY 2061.36, CLASS BLOCK,
                                  908 signal pins, VDD and VSS, obstructions on
                                  all layers
-``leerfish_spl.v``               final netlist, 321,078 instances with fill
+``leerfish_spl.v``               final netlist, 324,283 instances with fill
 ``leerfish_spl_func.sdc``        functional constraints, written after the
                                  clock trees
 ``leerfish_spl_shift.sdc``       shift constraints, written the same way
-``leerfish_spl_slow.spef``,      parasitics of the flow's extraction
-``_typ.spef``, ``_fast.spef``
+``leerfish_spl_slow.spef``,      parasitics of sign-off's extraction, one a
+``_typ.spef``, ``_fast.spef``    corner
 ``leerfish_spl_slow.lib``,       timing models of the functional mode, one a
 ``_typ.lib``, ``_fast.lib``      corner
 ===============================  ===============================================
 
-The corners take the cell libraries at slow_1p08V_125C, typ_1p20V_25C and
-fast_1p32V_m40C. The kit's macro library has no fast corner at -40 C, so
-the fast model uses the macros at -55 C.
+The GDS in the views of the final database equals the flow's
+``build/flow/final.gds`` byte for byte. The corners take the cell
+libraries at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The kit's
+macro library has no fast corner at -40 C, so the fast model uses the
+macros at -55 C.
 
-The views differ from sign-off in the following points.
+The SPEF files hold sign-off's extraction of each corner, with the kit's
+rules and capacitance times 1.12 at the slow corner and 0.88 at the fast
+one. The typical file equals sign-off's apart from its date line. The slow
+and fast files carry the factor in each capacitance, where sign-off's
+files carry it in the capacitance unit. The views differ from sign-off in
+the following points.
 
-- The three SPEF files are equal apart from their date line. The flow
-  extracts with the platform's nominal rules at all three corners, while
-  sign-off scales capacitance by 1.12 at the slow corner and 0.88 at the
-  fast one, and the views read better than sign-off. On run 18 the
-  flow's extraction gave -1.52 ns of setup slack, where sign-off 2 gives
-  -2.03 ns.
+- The Liberty models carry no on-chip-variation derate (see below).
 - The SDC views name a register inside the block as the reference of each
-  port delay, so they apply only together with the netlist. With the
-  Liberty models the same budgets count from the mean arrival of section
-  3.2.
-- The Liberty area of 5,708,878.5 um2 is not the outline area of
+  port delay, so they apply only together with the netlist. They are
+  written in one session at the slow corner without parasitics, and name
+  ``g_lane[3].u_lane.u_grid.field_high_x_q[17]`` for ``clk`` and
+  ``u_axi_reset_sync.stage1`` for ``axi_aclk``. With sign-off's
+  extraction these registers lie within 0.04 ns of the mean arrival at
+  every corner. With the Liberty models the same budgets count from the
+  mean arrival of section 3.2.
+- The Liberty area of 5,715,115.5 um2 is not the outline area of
   6,374,054.9 um2. The floorplan takes the size from the LEF.
+
+The model writer leaves out the derates of the constraints (0.95 early and
+1.05 late), so the Liberty models hold the block's timing without on-chip
+variation. They were compared with flat timing of the final database per
+port group and corner, with the method of record "Run 18 hand-off views
+against the block's timing and floorplan", section 2. All 78 figures
+differ by more than the comparison's tolerance of 20 ps, and every
+difference makes the model optimistic. The largest difference of each
+kind of figure at each corner is listed in the following table in ps.
+
+==================================  ====  ===  ====
+Figure                              slow  typ  fast
+==================================  ====  ===  ====
+input setup                         308   199  137
+input hold                          235   145  116
+output, latest arrival              298   188  130
+output, earliest arrival            217   145  103
+==================================  ====  ===  ====
+
+The largest setup differences are on the ``shot_*`` inputs at every
+corner. The models therefore ask less setup and hold time of every input
+than the block needs, and they put the latest output arrival too early and
+the earliest too late. A top-level check with the models must keep a
+margin at the block's ports of at least 0.31 ns at the slow corner,
+0.20 ns at the typical corner and 0.14 ns at the fast corner, on setup and
+hold alike. Otherwise the block must be timed flat at the top level, with
+the netlist, the SPEF of the corner and the SDC of the mode, which carries
+the derates. How a top-level tool's own derate acts on the models was not
+checked.
 
 11 Open items
 =============
 
-Sign-off 2 ended with the line below.
+The sign-off run ended with the line below.
 
 ::
 
-    SIGNOFF FAIL leerfish_spl (not signed off): 21 passed; failed: routing, drc, lvs, clocks; open: antenna, slack, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF OPEN leerfish_spl (not signed off): 26 passed; open: slack, clocks, record; not applicable: lock, frozen, rebuilt, levels, faults
 
-The block is not signed off. The items that stand open are listed in the
-following table with the figures of sign-off 2 on run 18.
+The block is not signed off. No check failed outside the items that stand
+open, which are listed in the following table with the figures of the
+sign-off run.
 
-=============  ============================================================================
-Item           Figure
-=============  ============================================================================
-setup          -2.03 ns in the functional mode at the slow corner, on 2,434 endpoints
-               (TNS -782 ns), worst from ``u_regs.pass_hit[18]`` to
-               ``u_regs.access_read_data[9]`` on the register file's read path. The
-               typical (+0.98 ns) and fast (+1.86 ns) corners and the shift mode pass.
-input budget   ``piece_ready`` -0.60 ns at the slow corner on 187 endpoints (section 5.2),
-               within the setup item
-recovery       -0.20 ns in the functional mode at the slow corner, on 41 endpoints
-               behind ``u_reset_control.core_release``
-slew           5 macro input pins over their limit at the slow corner, worst 1.07 ns on
-               ``A_DIN[1]`` of ``u_shot_buffer.u_bank2`` against 0.595 ns
-capacitance    39 macro ``B_DOUT`` pins over 64 fF at the slow corner, worst 91.4 fF in
-               lane 2's held-piece bank 0
-antenna        19 nets over the ratio of 200, worst 309.6 on Metal3 at
-               ``g_lane[0].u_lane.u_cut.u_piece_gate.u_gate_clone671/GATE``
-record         no sign-off record row is written, because the main figures still move
-               from run to run
-=============  ============================================================================
+==================  =======================================================================
+Item                Figure
+==================  =======================================================================
+setup               -0.834 ns in the functional mode at the slow corner, on 73 of 26,646
+                    endpoints (TNS -8.56 ns), worst from
+                    ``u_regs.g_pass[1].sf_offset_y_value[0]`` to
+                    ``g_lane[1].u_lane.u_grid.cross_y`` on lane 1's grid. The typical
+                    (+1.203 ns) and fast (+1.975 ns) corners and the shift mode
+                    (+0.333 ns) pass.
+input budget        ``piece_ready`` -0.161 ns at the slow corner on 3 endpoints (section
+                    5.2), within the setup item
+port-register skew  0.589 ns against 0.5 ns for ``clk`` at the slow corner, 6 of 1,239 port
+                    registers over, worst ``u_shot_in.input_data[26]`` at 4.475 ns against
+                    the mean of 3.886 ns (section 3.2)
+record              no sign-off record row is written, because the main figures still move
+                    from run to run
+==================  =======================================================================
 
-The clocks, routing, DRC and LVS checks failed only on their pending rows,
-which no longer had a failing item and are taken off after sign-off 2.
-DRC ran the kit's main rules (no marker in 590 rules) without the extra
-rules and without density, and DRC and LVS do not look inside the macros.
+Recovery, slew, capacitance, antenna, routing, DRC and LVS pass. Recovery
+has 0.116 ns of slack in the functional mode at the slow corner. The worst
+slew is 0.454 ns against 0.595 ns on ``A_ADDR[7]`` of lane 2's held-piece
+bank 1, and the worst load 22.0 fF against 64 fF on a ``B_DOUT`` pin of
+the shot buffer. No net breaks an antenna rule, and routing has no open,
+short or rule violation. DRC ran the kit's main rules (no marker in 590
+rules) without the extra rules and without density, and DRC and LVS do not
+look inside the macros. Hold passes at every corner, by 0.0036 ns at the
+fast corner.
 
-The project's own checks on run 18's final database fail on two more
-figures. The register skew of ``clk`` is 0.409 ns against the own target of
-0.30 ns, and cells and macros fill 50.67% of the core against 46% ± 2.5%.
+Of the project's own checks on the final database, the reset, scan,
+floorplan, tap and utilization checks pass (48.13% placed against
+46% ± 2.5%). The clock check fails on three figures. The register skew of
+``clk`` is 0.935 ns against the own target of 0.30 ns, widened on purpose
+by the setup-driven clock skew step (section 3.2). The macro clock pins
+lead the register median by 0.102 to 0.455 ns against 0.50 ± 0.15 ns, and
+the clock net ``clknet_clk_macro_column_2`` drives 13 pins against 8.
 
-The current of each supply tap, electromigration, dynamic drop, the
-timing of a scan capture cycle and a full report of the paths between the
-two clocks are not yet measured.
+Electromigration, dynamic drop, the timing of a scan capture cycle and a
+full report of the paths between the two clocks are not yet measured.
