@@ -207,7 +207,11 @@ check fails: register skew 0.935 ns (sign-off 9: 0.851 ns), since the
 step delays chosen registers on purpose, macro lead 0.102 to 0.455 ns
 (median 0.327 ns), and the macro column net of 13 pins. The utilization
 check counted the new clock-pin buffers and the antenna buffer as
-"other" until commit aa68586 named them.
+"other" until commit aa68586 named them. On the same build
+``make sustained`` gave 99.68% throughput and 10 cycles of latency, and
+``make power-virus`` 303.9 mW and 1.550% (VDD) of static drop, as the
+whole sign-off run did, and ``signoff run --release`` failed on the
+three open checks alone (slack, clocks, record).
 
 5 What stays open
 =================
