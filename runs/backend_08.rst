@@ -194,11 +194,15 @@ The step took half of the TNS and most of the small misses. The worst
 endpoint is the lane 1 ``cross_y`` of section 1, whose launch register
 stays late behind the balancing buffer that crosses a macro row and
 whose input has 0.12 ns of hold at the fast corner, room for one buffer.
-The boundary class of lane 0 improved by 0.18 ns, and the rest are paths
-from the dispatch into the grid and the input register into the
-dispatch, each 0.3 to 0.4 ns of logic beyond the cycle once the skew is
-taken out. Hold at the fast corner passes by 0.0036 ns (sign-off 9:
-0.0016 ns).
+The boundary class of lane 0 improved by 0.18 ns, and the rest are
+mostly paths from the dispatch into the grid and from the input register
+into the dispatch. Taken with equal clock arrivals, 41 of the 61
+register endpoints would still fail, the worst by 0.67 ns (lane 1's
+``cut_index[2]`` from ``shot_shape[0]``, whose capture the step delayed
+by 0.58 ns and which now passes within 0.09 ns), then lane 0's
+``delta_y`` from the dispatch (0.50 ns), lane 1's ``cross_y`` (0.44 ns)
+and lane 0's boundary sum (0.43 ns). Hold at the fast corner passes by
+0.0036 ns (sign-off 9: 0.0016 ns).
 
 The own checks on the same database: reset, scan, utilization and
 floorplan pass (48.13% placed, 53.22% final, of which 3.36 points are
@@ -222,14 +226,18 @@ stage, the decoded index, the two-input boundary sum), parasitics that
 match sign-off's (fitted wire values, repair on the extraction), and the
 clock (balance on the routed block, then setup-driven skew). The miss
 fell from -2.03 ns (sign-off 2) to -0.834 ns. What remains is logic:
-with equal clock arrivals the worst paths still need 0.3 to 0.5 ns,
-from the settings and dispatch registers in the west column and the
-middle of the die into each lane's grid arithmetic, a ripple subtraction
-and compare behind 900 um to 1,500 um of wire. A register stage at each
-lane's input ahead of the grid would take that wire out of the cycle,
-at one cycle of latency (11 against the limit of 12) and about 400
-flops, which the utilization check (48.13% against 48.5%) does not
-leave room for. The port-register skew (0.589 ns against 0.5) comes
+with equal clock arrivals the worst paths would miss by 0.4 to 0.7 ns,
+in the cut stage and from the settings and dispatch registers into each lane's grid
+arithmetic, a ripple subtraction and compare, with launch and capture
+registers 900 um to 2,100 um apart (final DEF of run 32: 905 um for the
+worst path, 2,071 um from ``broadcast_record[24]`` to lane 0's
+``delta_y[21]``), and from the input register into the dispatch (1,574
+um). A register stage at each lane's input ahead of the grid would take
+that wire out of the cycle, at one cycle of latency (11 against the
+limit of 12) and several hundred flops (the broadcast record is 138 bits
+wide, for each of four lanes). Run 28's 164 more flops already placed at
+48.40% against the utilization limit of 48.5%, so such a stage does not
+fit the fixed outline. The port-register skew (0.589 ns against 0.5) comes
 from the input registers' balancing buffers that cross a macro row;
 taking them out left 105 Metal4 shorts over a held-store macro (record
 "Runs 27 to 30", section 2). Both stay in the pending list with these

@@ -152,14 +152,15 @@ Each stage reruns only when the content of its inputs changes.
 
 - The block is not signed off. Sign-off 10 misses setup by 0.834 ns (73
   endpoints, TNS -8.56 ns). With equal clock arrivals the worst paths
-  still need 0.3 to 0.5 ns, from the register file's settings and the
-  dispatch's broadcast register into each lane's grid arithmetic (a
-  ripple subtraction and compare behind 900 to 1,500 um of wire), and
-  from the input register into the dispatch. A register stage at each
-  lane's input would take the wire out of the cycle at one more cycle of
-  latency (11 against 12) and about 400 flops, which the utilization
-  limit (48.13% against 48.5%) does not leave room for
-  (`runs/backend_08.rst`, section 5).
+  would miss by 0.4 to 0.7 ns, in the cut stage and from the register
+  file's settings and the dispatch's broadcast register into each lane's
+  grid arithmetic (a ripple subtraction and compare, with launch and
+  capture registers 900 to 2,100 um apart on run 32), and from the input
+  register into the dispatch. A register stage at each lane's input would take the wire
+  out of the cycle at one more cycle of latency (11 against 12) and
+  several hundred flops, and run 28's 164 more flops already placed at
+  48.40% against the utilization limit of 48.5% (`runs/backend_08.rst`,
+  section 5).
 - The port registers' clock skew is 0.589 ns against 0.5: the input
   registers of `u_shot_in` stay late behind balancing buffers whose nets
   cross a macro row, which the repair stage keeps because taking them
