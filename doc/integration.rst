@@ -627,8 +627,7 @@ input budget        ``piece_ready`` -0.161 ns at the slow corner on 3 endpoints 
 port-register skew  0.589 ns against 0.5 ns for ``clk`` at the slow corner, 6 of 1,239 port
                     registers over, worst ``u_shot_in.input_data[26]`` at 4.475 ns against
                     the mean of 3.886 ns (section 3.2)
-record              no sign-off record row is written, because the main figures still move
-                    from run to run
+record              no sign-off record row is written, since the block is not signed off
 ==================  =======================================================================
 
 Recovery, slew, capacitance, antenna, routing, DRC and LVS pass. Recovery
