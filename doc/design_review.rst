@@ -131,3 +131,145 @@ No.  Change and cases tried                     Severity  Result                
 
 A read cut by either reset, a counter clear on the edge of a count, scan
 mode and a build with three lanes were not tried in that review.
+
+5 Lane input registers and settings paths
+=========================================
+
+The lane input registers, the take rule of the dispatch, ``busy`` and
+the two-cycle settings paths (Leerfish-SPL multi-pass splitter, sections
+6.1 to 6.3, 7 and 8) were reviewed by a reader who had no part in them.
+Each case was simulated on the top level with a bench written for the
+review, which checks every lane's pieces against the cutting rule of
+section 4.1, each lane's take and grid-load order, ``busy`` against the
+shots in flight and every grid load against the last settings change.
+Each check was seen to fail once, on a copy of the RTL with one fault
+put in or, for the settings check, with its limit raised by one edge.
+The cases tried and the results are listed below.
+
+===  =========================================  ========  =========================================  =============================
+No.  Change and cases tried                     Severity  Result                                     Covered by
+===  =========================================  ========  =========================================  =============================
+17   Take rule. Shot 1 cut four ways in lane 2  none      No fault. Shot 1, accepted on edge 108,    bench ``+test=backpressure``
+     only, then plain shots. Shots 7 and 8 cut            is loaded into the broadcast register on   (first pass, lanes one shot
+     four ways in lanes 1 and 3, shot 9 two               109, taken by every lane on 110 and        apart), ``+test=sustained``
+     ways in lane 1. 1,000 plain shots with               loaded into the grid registers on 111. On  (``throughput_pct``)
+     every lane free, and two-way cuts                    112 lanes 0, 1 and 3 take shot 3, and
+     alternating between lanes 1 and 3.                   lane 2, still cutting, keeps shot 2 in
+                                                          its input register. On 115 lane 2 loads
+                                                          shot 2 into its grid register and takes
+                                                          shot 3, and the dispatch loads shot 4 on
+                                                          the same edge. Shots 7 to 9 held the
+                                                          dispatch for lane 1, lane 3 and lane 1 in
+                                                          turn, never more than one shot apart.
+                                                          Every lane took and loaded every shot
+                                                          once, in order. With every lane free the
+                                                          dispatch loaded 1,000 shots in 1,000
+                                                          cycles, and with alternating cuts 400 in
+                                                          600 cycles, which is the bound of lane 1.
+18   Lane 1 held by ``piece_ready`` from edge   none      No fault. Lanes 0, 2 and 3 took 15 shots   bench ``+test=backpressure``
+     118 for 800 cycles while 600 shots are               and lane 1 took 14, the last of them       (third pass, one lane held
+     offered, every seventh cut four ways in              waiting in its input register. The         30 to 400 cycles)
+     one lane, then released.                             broadcast register held shot 15 with only
+                                                          lane 1's offer set, and ``shot_ready``
+                                                          was low after 274 accepts.
+                                                          ``piece_ready`` rose before edge 918 and
+                                                          the stall cleared on 919. On that edge
+                                                          lane 1 loaded its waiting shot into the
+                                                          grid register and took shot 15, and the
+                                                          dispatch loaded shot 16. One shot a cycle
+                                                          followed from 920, with no piece lost or
+                                                          repeated.
+19   Core reset alone with lane 2 stalled, its  none      No fault. The core entered reset on n + 3  bench ``+test=reset_core``,
+     input register full and only its offer               and n + 4, left it on m + 3, and           ``+test=reset_axi`` (input
+     set, with n on an AXI edge and between               ``shot_ready`` rose on m + 4. In reset     register held at the reset,
+     AXI edges, and an AXI write valid from               the offer flags, input registers, grid     first access after it)
+     before the release. AXI reset alone for              registers and ``busy`` were clear, and
+     four AXI cycles during 300 shots, with a             the buffered shots were dropped. The
+     read valid from before its release.                  waiting write was taken on m + 8 and
+                                                          m + 7, ended OKAY and took effect, and
+                                                          the next shot was cut with the reset
+                                                          settings in 10 cycles. After the AXI
+                                                          reset the waiting read was taken on j + 4
+                                                          and ended OKAY, and the traffic went on
+                                                          with every piece correct.
+20   ``busy`` over one shot, edge by edge, and  none      No fault. For a shot accepted on 98        RTL assertion
+     a configuration write offered at 24                  ``busy`` comes from the occupancy count    ``settings_settled``; a gap
+     offsets around one shot. A monitor in                after 98, from the broadcast register      of one cycle is not seen by
+     every run checks ``busy`` from each                  after 99, from the delayed broadcast flag  the bench (Leerfish-SPL
+     accept edge until the shot's last piece              after 100 (the lanes take on 100 and       verification, section 2.10)
+     has left.                                            their busy flags are registered) and from
+                                                          the lane flags after 101 until one cycle
+                                                          after the last piece left on 108. The
+                                                          monitor found no gap in about 0.7 million
+                                                          cycles. The earliest write to take effect
+                                                          did so on the accept edge, and that shot
+                                                          was cut with the new setting. In a copy
+                                                          without the delayed flag, a write took
+                                                          effect on 196 for a shot accepted on 193
+                                                          and taken on 195, the grid register
+                                                          loaded the shot on 196 and the cut stage
+                                                          used it on 197 and 198.
+21   Two-cycle settings paths. A write of       none      No fault, and W + 3 is right. A shot       RTL assertion
+     SF_OFFSET_X to each lane with a shot                 accepted on W is loaded into the           ``settings_settled`` in every
+     offered 0 to 15 cycles after the write               broadcast register on W + 1, the lane      run; bench ``+test=axi``
+     starts, in both AXI phases, and a GRID               input register on W + 2 and the grid
+     write. A search of the RTL for every                 register on W + 3, as seen in five cases.
+     register that reads the settings or the              A shot accepted before W always made the
+     decoded masks.                                       write end with SLVERR. ``mask_q`` and the
+                                                          field registers load from W + 1 (a GRID
+                                                          write on 1128 changed ``mask_q`` on
+                                                          1129). They are read by the grid
+                                                          register, which loads from W + 3, and by
+                                                          the boundary, context and cut registers,
+                                                          whose enables were low on W + 1 and W + 2
+                                                          in every case while the cut register
+                                                          selects the token index. The register
+                                                          file's value register and range flag also
+                                                          read the settings, at the earliest on
+                                                          W + 9. A core reset changes the settings
+                                                          as well, and ``mask_q``, reset with them,
+                                                          first loads on m + 4, four edges before
+                                                          the first grid load.
+22   Latency. A shot into the empty block, a    none      No fault. The empty block gives 10 cycles  bench ``+test=latency``
+     shot whose first piece is a 4-wide sliver            (grid register on A + 3, output register
+     (``min_width`` 8), shots that close a                on A + 9). A held first piece makes the
+     column behind 1 to 16 held slivers, and              second piece the shot's first, at 11.
+     24 shots one to three cycles apart while             Behind held slivers, and between the
+     the tokens of 16 closed slivers run.                 tokens, the latency stayed at 10, with 15
+                                                          tokens issued among the 24 shots, because
+                                                          a token is issued only while the grid
+                                                          register is empty. The largest latency
+                                                          was 11, within the limit of 12.
+23   Build with ``LANES`` = 3. Every case       none      No fault. The design builds and every run  not covered: the bench is
+     above and 20 random runs.                            passes. STATUS reads 0x301 and eight core  built with four lanes only
+                                                          reset copies are made.
+24   Random traffic. 40 runs with four lanes    none      No fault. Every piece matched in order,    bench ``+test=backpressure``,
+     and 20 with three, each of 6,000 shots of            every lane took every shot once and in     ``+test=prefetch``
+     random size, shape and last flag with                order, and ``busy`` had no gap.
+     some input errors, random ``piece_ready``
+     in every lane (70% to 97% ready), spread
+     grid offsets and one lane at a pitch of
+     2^11.
+25   Finding on the plan: a take rule that      none      The RTL has neither fault. A take needs    assertion ``taken_twice``;
+     takes a held record twice, or halves the             the lane's offer flag, which clears on     bench ``+test=sustained``
+     throughput if the take waits for a                   that edge, and the dispatch adds the       (``throughput_pct``)
+     registered flag.                                     takes of the current edge to the flags,
+                                                          so it loads the next shot on the edge of
+                                                          the last take. A copy that keeps the
+                                                          offer set after a take sent repeated
+                                                          pieces in the case of row 17, and a copy
+                                                          that takes only into an empty input
+                                                          register loaded 500 shots in 1,000
+                                                          cycles.
+26   Finding on the plan: flush tokens that     none      The RTL does not have the fault. A token   bench ``+test=latency``
+     push a shot's own first piece past 12                slot needs an empty grid register and no   (groups behind held slivers)
+     cycles.                                              stall, so tokens never take a cycle from
+                                                          a shot's pieces, and row 22 measured 10
+                                                          behind and between tokens.
+===  =========================================  ========  =========================================  =============================
+
+Gate-level and timed simulation were not tried, so the settling of the
+two-cycle paths was argued from the RTL alone. Neither were the timing
+constraints, held pieces in the random runs, configuration writes while
+pieces are held, a core reset of one cycle, an AXI reset that overlaps a
+core reset, or scan mode.

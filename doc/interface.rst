@@ -70,8 +70,9 @@ edge on which ``piece_valid[n]`` and ``piece_ready[n]`` are both high.
 Once ``piece_valid[n]`` is high it stays high, with ``piece_data`` stable,
 until the piece is transferred. ``piece_ready[n]`` may be low for any
 number of cycles. A lane that meets a low ``piece_ready`` stops after at
-most two more pieces are held in its skid buffer, and every other lane
-stops issuing new shots until it resumes.
+most two more pieces are held in its skid buffer, and takes at most one
+further shot into its input register. Every other lane takes at most one
+shot beyond that one and then waits until the stalled lane resumes.
 
 Pieces of one lane leave in the order given in section 5.6 of the
 specification. Released pieces may leave at any point after their entry

@@ -7,8 +7,8 @@ Leerfish-SPL multi-pass splitter
 
 Leerfish-SPL sits in the data path of a variable-shaped-beam mask writer,
 between the fracture engine and the pass buffers. It takes shots on one
-valid/ready stream, buffers them, and issues every shot to four clip lanes
-at once, one lane per writing pass. Each lane places the shot on its
+valid/ready stream, buffers them, and offers every shot to four clip
+lanes, one lane per writing pass. Each lane places the shot on its
 pass's field and subfield grid, cuts it at the boundaries it crosses,
 weights each piece's dose by the piece's edge class, holds pieces that are
 too narrow to expose until they merge with an abutting piece or are
@@ -279,26 +279,63 @@ on idle cycles. A stream that ends with ``last``, followed by at least
 6 Throughput and latency
 ========================
 
-A lane issues one piece a cycle. The dispatch issues a shot to all lanes
-together, so a shot takes as many cycles as its most-cut pass has pieces:
-one when it crosses no boundary, and two or four otherwise. Crossed
-triangles and input errors take one. Released pieces add no cycles. The
-throughput figure of the testbench is the ideal cycle count by this rule,
-summed over the shots, divided by the cycles in which the block held at
-least one accepted shot whose pieces had not all been sent, in percent.
-Held pieces are left out of that count, and a shot counts as done only
-once every shot before it is done. The target is at least 99%.
+6.1 Dispatch and lane input registers
+-------------------------------------
 
-The latency from the edge on which a shot is accepted to the first edge
-on which one of its pieces is valid, without back-pressure, is given
-below for pieces that are not held. The limit is 12 cycles.
+The dispatch holds one shot at a time in its broadcast register and
+offers it to every lane. Each lane has an input register in its own band,
+ahead of its grid stage, and a taken flag in the dispatch. A lane takes
+the offered shot into its input register on an edge when the broadcast
+register is valid, the lane's taken flag is clear, and the lane's input
+register is empty or its grid stage takes that register's shot on the
+same edge. The lane's taken flag is set on that edge. The dispatch loads
+its next shot on the edge on which the last lane with a clear flag takes
+the current one, or on any edge while the broadcast register is empty,
+and every taken flag clears on that edge. A lane's grid
+stage takes the shot in the input register when the cut stage can take a
+new shot.
+
+Lanes can therefore take one shot on different edges. A lane that is
+still cutting a shot keeps the next one in its input register while the
+other lanes take it and go on, and the dispatch waits for the slow lane
+before it offers a further shot. One lane can be at most one shot ahead
+of another at the dispatch, and every lane takes every shot exactly once.
+With every lane free, each lane takes the offered shot on the edge after
+it is loaded, and the dispatch loads one shot a cycle.
+
+6.2 Throughput
+--------------
+
+A lane issues one piece a cycle. A shot takes as many cycles as its
+most-cut pass has pieces: one when it crosses no boundary, and two or
+four otherwise. Crossed triangles and input errors take one. Released
+pieces add no cycles. The throughput figure of the testbench is the ideal
+cycle count by this rule, summed over the shots, divided by the cycles in
+which the block held at least one accepted shot whose pieces had not all
+been sent, in percent. Held pieces are left out of that count, and a
+shot counts as done only once every shot before it is done. The target
+is at least 99%. Because a lane can take the next shot while another
+lane still cuts the current one, cut shots in different passes overlap,
+and the figure can exceed 100%.
+
+6.3 Latency
+-----------
+
+The latency of a shot runs from the edge on which it is accepted to the
+first edge that samples one of its own pieces valid on a lane's port,
+without back-pressure. It counts only pieces that are not held. A held
+piece leaves when it merges or when a flush token releases it, so its
+time follows later shots and idle cycles, and a shot with every piece
+held has no latency. The stages of a shot that finds no earlier shot
+waiting in the block are given below. The limit is 12 cycles.
 
 ==========================  =======  ===========================================
 Stage                       Cycles   Note
 ==========================  =======  ===========================================
 input register              1
-shot buffer                 0 or 3   0 when the macros hold no shot
+shot buffer                 0        the macros hold no shot
 broadcast register          1        taken from the prefetch queue
+lane input register         1        in the lane's own band
 grid                        1        offsets, columns, rows and boundary tests
 cut                         1        first piece and its store index
 store read                  2        address to the macros, read data registered
@@ -308,19 +345,18 @@ compare and select          1        decision registered as flags beside copies
 result                      1        write-back entry and outgoing piece formed,
                                      weight chosen, send register loaded
 weight and output register  1        12 x 8 multiply
-total                       9 or 12
+total                       10
 ==========================  =======  ===========================================
 
-The shot buffer holds 256 shots in three macros. It reads ahead into a
-three-entry prefetch queue, so that the dispatch can take one shot each
-cycle whether or not the macros hold shots. A shot enters the queue
-directly when the macros hold none. The macros are read whenever the
-queue, with the reads in flight, has room, whatever the dispatch does.
-``shot_ready`` falls when 259 shots stand ahead of the broadcast
-register (the macros, the queue, the input register and the dispatch's
-skid register), so the macros never overflow. The dispatch's skid register
-lets the buffer read the dispatch's readiness from a flip-flop, and adds
-no latency while it is empty.
+A shot that finds earlier shots waiting also waits for them, and its
+latency grows by the cycles of the shots ahead. It passes the macros
+(three more cycles) only when at least three shots wait ahead of it in
+the prefetch queue, so the macro path adds no cycle that the shots ahead
+do not already take. Flush tokens use only idle slots of the cut stage
+(section 5.5), so a shot that closes a column of held slivers is not
+delayed by the tokens that release them, and its own first piece keeps
+the latency of the table. The testbench measures the latency in a column
+close behind several held slivers, beside the empty block.
 
 7 Store pipeline and hazards
 ============================
@@ -351,9 +387,10 @@ fails on a write and a read of one address on one edge.
 
 A lane stalls as a whole when its output skid buffer is full. A stalled
 cycle issues no macro access and holds the registered read data and the
-bypass registers. The dispatch issues a new shot only when every lane can
-take it, so a stall in one lane also holds the others, and the shot
-buffer absorbs the difference.
+bypass registers. A stalled lane takes at most one more shot into its
+input register and then no further shot, so the dispatch stops and the other
+lanes stop after at most one shot more. The shot buffer absorbs the
+difference.
 
 8 Configuration
 ===============
@@ -361,13 +398,32 @@ buffer absorbs the difference.
 The configuration registers of every pass can be written only while the
 block is idle, that is while the status bit ``busy`` is clear. ``busy`` is
 set while any shot is in the input register, the shot buffer, the
-dispatch, a lane or an output register, while any held-piece entry holds a
+dispatch, a lane's input register or any later stage of a lane, or an
+output register, while any held-piece entry holds a
 piece, and from the edge on which a shot is accepted. A configuration
 write that meets ``busy`` set ends with SLVERR and has no effect. A shot
 accepted on the edge on which a write takes effect, or later, is handled
 with the new settings, and every shot in the block was accepted under the
 settings that were in force. Counters can be read and cleared at any
 time.
+
+The paths from a pass's grid settings (``sf_shift``, ``field_shift``,
+``sf_offset_x``, ``sf_offset_y`` and the field offsets) into its lane's
+grid stage are timed over two core cycles for setup, with hold at the
+launch edge. A setting changes only on an edge W on which a write takes
+effect, and the write takes effect only if ``busy`` was clear in the
+cycle before W. No shot and no held piece is then in the block, and no
+flush token can be issued. A shot accepted on W or later passes the input
+register, the broadcast register and its lane's input register before
+the grid register loads it, so the first grid load that can use the new
+setting is at W + 3 or later, and nothing that the grid stage registers
+on W + 1 or W + 2 is used. The decoded masks of the grid stage are
+registered on every edge from the settings alone and are held to the
+same two cycles, so they are settled from W + 2 on, and the grid and cut
+stages read them over one cycle from there. The testbench checks this
+in every run. It fails if a pass's grid settings changed on either of
+the two edges before an edge on which that lane's grid register loads a
+shot.
 
 9 Clocks, resets and test
 =========================

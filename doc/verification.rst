@@ -47,6 +47,16 @@ shot passes the store in every lane and carries ``last``, so all 256
 entries of every lane are closed and held when the stream ends. The
 generator stops with an error unless the model shows exactly that.
 
+Every word of a lane file holds a piece record in bits 103:0 and its
+``released`` flag in bit 104. A released piece also carries in bits
+127:112 the number of the shot that released it, for the latency run
+(section 2.3). That is the shot that closed its entry, whose flush tokens
+send it, or, for an entry that was still open, the shot whose sliver
+evicted it. A shot word holds the record in bits 95:0, the ideal cycles in
+bits 103:96 and the idle cycles ahead of the shot in bits 119:104. Bit 120
+is set by the latency case on the shots that stand close behind held
+slivers.
+
 The model sends flush tokens only when the stream is drained after its
 last shot, so a released piece is listed at its eviction or at the end.
 Because a released piece may leave at any point after its entry was closed
@@ -80,8 +90,10 @@ shot stream of a case folder in ``tests/cases/``, writes the configuration
 through the AXI4-Lite port and checks every output against the vectors and
 against the interface description (Leerfish-SPL interface). It is built by
 Verilator with ``--binary --timing`` and is run from the repository root,
-once for each test named by ``+test=``. It uses no DPI, writes no file and
-never looks inside the design.
+once for each test named by ``+test=``. It uses no DPI and writes no file.
+As sign-off builds it, it never looks inside the design. Built with
+``+define+INSIDE_CHECKS`` it also reads a few signals of the design for
+the checks of section 2.9.
 
 Both clocks come from one process. The ``clk`` period is taken from
 ``+period_ns=`` (7.27 ns by default), and ``axi_aclk`` runs at twice that
@@ -122,17 +134,32 @@ Every run applies the checks below. Nothing is judged before the eighth
   inputs sampled on edge n, on every edge. The inputs are random on every
   cycle (every bit toggles in the virus run).
 - ``shot_ready`` may be low outside a reset only while at least 258
-  accepted shots have not all their pieces out, and no more than 258 + 12
-  shots may be in the block. The 12 cover the broadcast register, the lane
-  stages and skid entries, and lanes that run a few cycles apart. A shot
-  counts as out once every lane has sent the number of pieces given for it
-  in ``done.hex``. The check is left out for cases in which a shot can have
-  every piece held, since such a shot leaves no trace at the ports.
+  accepted shots have not all their pieces out. The check is left out for
+  cases in which a shot can have every piece held, since such a shot
+  leaves no trace at the ports. A shot counts as out once every lane has
+  sent the number of pieces given for it in ``done.hex``.
+- No more shots may be accepted and not out than the block can hold. Up to
+  260 can stand ahead of the lanes (258 in the input register and the
+  buffer, the dispatch's skid register and the broadcast register, of
+  which the other lanes can have taken the last). A lane that has not sent
+  every piece of the oldest of them holds at most one shot in each of its
+  three skid-buffer pieces and of the seven registers behind them, which
+  are the lane's cycles of the latency table from its input register on,
+  the last of which loads the output register. Shots that a lane holds
+  entirely leave its stages and do not count among the ten. With every
+  shot showing in that lane the bound is 270 shots, which the third pass
+  of the backpressure run reaches.
 - While a lane waits on a low ``piece_ready``, no other lane may send a
-  piece of a shot more than 8 shots after the one that owns the waiting
-  lane's second next piece. The 8 cover the lane stages behind the skid
-  buffer and the broadcast register. The block comes within 4 shots of the
-  bound, and a dispatch that does not hold the other lanes fails it.
+  piece of a shot beyond the waiting lane's third skid piece's shot plus 8,
+  counting only the shots that show at the waiting lane's port. The 8 are
+  the seven registers behind the skid buffer, each holding one shot, and
+  the one shot that the other lanes can take ahead of a lane (section 6.1
+  of the specification). In the third pass of the backpressure run the
+  other lanes reach the bound exactly, and a bench that allows them no
+  shot ahead fails there (section 2.5).
+- After a core reset no lane may offer a piece until the next stream
+  starts, so a shot left in a lane input register or any later stage
+  fails the run.
 - The AXI slave takes one transfer at a time, raises ``awready`` and
   ``wready`` together and only for a waiting transfer, and keeps each
   response stable until it is taken. A response comes no earlier than two
@@ -163,6 +190,24 @@ At the sample of edge x + 2 the feedthrough outputs may still read zero.
 From x + 3 on every check applies again. Shifting the entry or the exit of
 the core window by one edge makes the reset runs fail on the block, so the
 core edges are checked exactly.
+
+After the resets placed in traffic, an access is offered before the slave
+can take one, and it must be taken on exactly the first edge that section
+9.2 of the specification allows. After a core reset that is the second
+``axi_aclk`` edge after whichever of m + 3 and m + 4 is an ``axi_aclk``
+edge, so m + 7 or m + 8. After an AXI reset alone it is the fourth
+``axi_aclk`` edge after j, or j + 8 in ``clk`` edges. The accesses that are
+checked this way are listed below, with the edge on which the block took
+each.
+
+===================================  ==========================  ======  =====
+Reset                                m or j                      Access  Taken
+===================================  ==========================  ======  =====
+``rst_n`` for 40 cycles in traffic   between ``axi_aclk`` edges  write   m + 7
+``rst_n`` cutting a read             on an ``axi_aclk`` edge     read    m + 8
+``axi_aresetn`` during a write       on an ``axi_aclk`` edge     read    j + 8
+``axi_aresetn`` during a read        on an ``axi_aclk`` edge     write   j + 8
+===================================  ==========================  ======  =====
 
 Each reset run also checks the synchronizer bypass of section 9.3 of the
 specification. With ``scan_en`` low, the bench raises ``scan_mode`` and
@@ -204,16 +249,27 @@ Run             Checks                                                          
 ==============  ==============================================================  ======================
 sustained       Stream as ``shots.hex`` gives it, without back-pressure,        ``throughput_pct``
                 with bursts of four-way shots that fill the buffer
-latency         Isolated shots, cycles from acceptance to the first piece       ``latency_cycles``
-                of the shot on any lane
+latency         Isolated shots, and three groups of shots close behind held     ``latency_cycles``
+                slivers (section 2.3), cycles from acceptance to the first
+                own piece of the shot on any lane, and with the pieces
+                that the shot releases counted as its own
 virus           Power-virus stream, back to back with every feedthrough bit
                 toggling, access counts of every macro printed from the model
-backpressure    ``piece_ready`` low on one lane or two at once, for 1 to 40
-                cycles at random
-reset_core      ``rst_n`` alone for 40 cycles, first sampled on an
-                ``axi_aclk`` edge, with a shot offered and a write being
-                taken (SLVERR), a write offered with the release (OKAY once
-                the slave is ready), registers back at their reset values,
+backpressure    Three passes. The first runs without back-pressure, and the
+                120 shots that one pass each in turn cuts four ways must
+                let the lanes run one shot apart (section 2.3). In the
+                second ``piece_ready`` is low on one lane or two at once,
+                for 1 to 40 cycles at random. In the third one lane at a
+                time is held for 30 to 400 cycles while the others run, and
+                a run of 150 shots of one piece in every pass lets them
+                reach the bound of section 2.1
+reset_core      ``rst_n`` alone for 40 cycles in a run of shots that pass 2
+                alone cuts, at a moment when a lane input register holds a
+                shot (section 2.9), first sampled on an ``axi_aclk`` edge,
+                with a shot offered and a write being taken (SLVERR), a
+                write offered before the release and taken on the first
+                edge allowed (OKAY), no piece after the reset, registers
+                back at their reset values,
                 then a one-cycle pulse first sampled between ``axi_aclk``
                 edges with a cut write (SLVERR), registers back at their
                 reset values, then a reset one cycle after a write is
@@ -221,12 +277,17 @@ reset_core      ``rst_n`` alone for 40 cycles, first sampled on an
                 first sees the request, OKAY when taken after the reset),
                 then an ``rst_n`` pulse in scan mode, then a read of ID
                 cut by a core reset first sampled between ``axi_aclk``
-                edges (SLVERR, zero data), registers back at their reset
-                values, then the whole stream
+                edges (SLVERR, zero data) and released on one, a read of
+                ID offered before the release and taken on the first edge
+                allowed, registers back at their reset values, then the
+                whole stream
 reset_axi       ``axi_aresetn`` alone during a write and again during a read,
-                each followed by an access offered with the release, then
-                an ``axi_aresetn`` pulse in scan mode with a write response
-                pending, with the stream and the configuration unchanged
+                each in its own run of shots that pass 2 alone cuts, at a
+                moment when a lane input register holds a shot, each
+                followed by an access offered before the release and taken
+                on the first edge allowed, then an ``axi_aresetn`` pulse in
+                scan mode with a write response pending, with the stream
+                and the configuration unchanged
 axi             Reset value of every register, low address bits, DECERR for
                 unmapped addresses and passes 4 and up, SLVERR for read-only
                 registers, writes without strobes (OKAY, no effect, DECERR
@@ -262,13 +323,68 @@ by the cycles in which at least one accepted shot is not done, in percent
 with two decimals. A shot is done once it and every shot before it have
 their pieces out, as defined in section 2.1. Idle gaps of the source count
 whenever shots are still in the block, so the sustained case offers its
-shots back to back. ``latency_cycles`` is the largest number of ``clk``
-edges from the edge that takes a shot to the first edge on which a lane
-offers the first piece of that shot that is not released. When the first
-piece of a shot is held in every lane, its latency is that of the next
-piece. A shot whose pieces are all held has no latency and is only
-counted. Both figures are judged by sign-off against the goals of the
-specification (at least 99% and at most 12 cycles), not by the bench.
+shots back to back. Lanes take a shot on different edges, so cut shots of
+different passes overlap and the figure exceeds 100%. It is 106.91% on the
+RTL with the lane input registers.
+
+The first pass of the backpressure run counts the shots whose next shot
+reaches one lane's port no later than another lane's last piece of them.
+Lanes that take every shot on one edge never do this without
+back-pressure, since every lane has the same stages from its cut stage to
+its port, so the run fails if the count is zero. It is 133 of 570 shots on
+the RTL with the lane input registers, and 0 on the RTL before them.
+
+``latency_cycles`` is the largest number of ``clk`` edges from the edge
+that takes a shot to the first edge that samples one of its own pieces
+valid on a lane's port (section 6.3 of the specification). Released pieces
+are not counted, since their time follows later shots and idle cycles. A
+shot with every piece held has no latency and is only counted. Both
+figures are judged by sign-off against the goals of the specification (at
+least 99% and at most 12 cycles), not by the bench.
+
+The latency case holds isolated shots, each 40 idle cycles after the one
+before, and three groups of marked shots close behind held slivers, each
+group in a column of its own. In the first, six slivers are held back to
+back, and eight shots of the next column of every pass follow them 0 to 3
+idle cycles apart. The first of these closes the slivers, whose flush
+tokens then take the idle slots between the others, and no token may
+delay a shot's own piece. The second group is the same with four slivers
+and a sliver that opens the next column, so that its own piece is held
+and it is the shot whose tokens release the slivers. In the third a sliver
+evicts a held sliver of another dose code. The run prints the worst
+latency of the isolated shots and of the marked ones, and the figure is
+the larger. It also prints the worst of each when the pieces that a shot
+releases count as its own, that is the pieces of the entries that it
+closed and of those that its slivers evicted. The results on the RTL with
+the lane input registers are given below, with the worst shot in
+parentheses. The last three rows are marked shots.
+
+=================================  ===========  ===========  ==========================================
+Shots                              Own pieces   With its     First piece with its releases
+                                                releases
+=================================  ===========  ===========  ==========================================
+isolated, own piece first          11 (95)      11 (95)      its own second piece, since every lane
+                                                             holds the first (10 for the others)
+isolated, own pieces all held      none         15 (51, 77)  released by the tokens of the entries
+                                                             that it closed
+behind slivers, own piece first    10           10           its own, with tokens in the idle slots
+                                                             between the shots
+sliver opening the next column     none         17 (128)     released by its tokens, which wait for
+                                                             the shots behind it
+sliver jumping columns             none         15 (133)     as for the isolated ones
+sliver evicting a sliver           none         10 (134)     the evicted piece
+figure                             11           17
+=================================  ===========  ===========  ==========================================
+
+The figure is 11 cycles, within the limit of 12. Every shot whose first
+piece is its own takes 10 cycles, or 11 when every lane holds its first
+piece, in the empty block and close behind held slivers alike, so the
+flush tokens never delay a shot's own piece. Counted with its releases, a
+shot whose own pieces are all held would miss the limit. Its first flush
+token leaves the cut stage five cycles after the shot's first piece,
+which makes 15 cycles in the empty block, and a token waits for an idle
+slot of the cut stage, so shots close behind it add their cycles. On the
+RTL without lane input registers the same shots took 14 and 16 cycles.
 
 2.4 Running
 -----------
@@ -293,8 +409,11 @@ is low, and an AND gate).
        --Mdir build/bench -o bench MODELS RTL tb/leerfish_spl_tb.sv
    build/bench/bench +test=flush +period_ns=7.27
 
-All twelve runs take about 7 s of simulation together. The drain case
-can also be run alone with ``+test=drain``, which is not one of the twelve.
+The checks inside the design (section 2.9) are built in with
+``+define+INSIDE_CHECKS`` on the same command line, and the twelve runs
+are then repeated with that build. All twelve runs take about 2.3 s of
+simulation together. The drain case can also be run alone with
+``+test=drain``, which is not one of the twelve.
 
 2.5 Failure on bad vectors
 --------------------------
@@ -321,6 +440,31 @@ grid            lane 1, piece 30 in order, bit 99            piece 30 of lane 1 
 prefetch        ``shots.hex`` shot 900, bit 0                piece 3000 of lane 0 differs
 ==============  ===========================================  ==============================================
 
+The table above was made on the vectors before the lane input registers.
+The checks added with them were each seen to fail once, on the block with
+the lane input registers unless stated, in a scratch copy of the bench
+built with ``+define+INSIDE_CHECKS`` in which one plusarg selects the
+fault. The faults and the first failures are listed below.
+
+=================  =========================================  ==================================================
+Check              Fault                                      First failure
+=================  =========================================  ==================================================
+lanes one shot     block without lane input registers, whose  backpressure: lanes never ran one shot apart
+apart              dispatch issues every shot on one edge     (0 of 570 shots)
+bound while a      bench that allows the other lanes no       backpressure, pass 3: lane 0 sent a piece of shot
+lane waits         shot ahead of the waiting lane             110 while lane 3 waits with shot 102 third in its
+                                                              skid buffer, bound 109
+shots in flight    bench that allows one shot fewer ahead     backpressure, pass 3: 270 shots accepted and not
+                   of the lanes                               finished, more than the block holds (269)
+no piece after a   lane 2's input register forced valid for   reset_core: lane 2 sent a piece after the core
+core reset         one cycle after the long core reset        reset, before any new shot
+first transfer     write offered three ``axi_aclk`` cycles    reset_core: write taken on edge 943, expected
+after a reset      after the release                          edge 941
+lane input         long core reset placed after the first     reset_core: no lane input register held a shot
+register held at   shot instead of in the run that pass 2     on the edge the reset took effect
+a reset            cuts
+=================  =========================================  ==================================================
+
 2.6 Limits of the bench
 -----------------------
 
@@ -339,10 +483,17 @@ The bench sees only the ports, so the following are not checked directly.
   the transfer and after its response.
 - ``busy`` is not observed edge by edge. Configuration writes that must be
   refused are made just after a shot is accepted, while the shot is
-  certainly in the block.
+  certainly in the block. The settings assertion of section 2.9 watches
+  the effect of a write that ``busy`` should have refused, but only in the
+  build with ``INSIDE_CHECKS``.
+- The checks of section 2.9 are not part of sign-off's twelve runs, as
+  explained there.
+- A shot whose own pieces are all held has no latency. Counted with the
+  pieces that it releases it would take 15 to 17 cycles (section 2.3).
 - The AXI windows of section 2.1 are the spans in which the slave must not
-  take a transfer. How soon after them it takes one again is checked only
-  by the timeout of the access that follows.
+  take a transfer. How soon after them it takes one again is checked to
+  the edge only after the four resets placed in traffic, and elsewhere
+  only by the timeout of the access that follows.
 - The scan chains and the clock gates' test enable are not exercised.
   ``scan_en`` is held low, and ``scan_mode`` is raised only for the two
   reset pulses of section 2.1.
@@ -400,3 +551,102 @@ table, and all 20 of the control draw.
 An earlier draw also left the collision read suppression (the compare of
 the write-back and read addresses stuck at 0). Only the memory wrapper's
 assertion sees that mutant, and mutant runs leave assertions out.
+
+2.9 Checks inside the design
+----------------------------
+
+Two checks need signals that the ports do not show. Sign-off's design
+check fails a bench that reaches inside the design (``bench/inside``), and
+then runs none of the twelve, and a netlist of the gate-level runs has none
+of these names. The bench's versions of them are therefore built only with
+``+define+INSIDE_CHECKS``, and sign-off's build leaves them out. The
+settings check is also an assertion in the RTL of the grid stage
+(``settings_settled``, left out of synthesis), so it is live in every run
+of sign-off's bench. With the define the bench reads the signals below.
+
+=========================================  ====================================================
+Signal                                     Use
+=========================================  ====================================================
+``u_regs.g_pass[p].sf_shift_value``        grid settings of pass p, with ``field_shift_value``,
+                                           ``sf_offset_x_value``, ``sf_offset_y_value``,
+                                           ``field_offset_x_value`` and ``field_offset_y_value``
+``g_lane[p].u_lane.u_grid.shot_load``      the grid register of lane p loads a shot
+``g_lane[p].u_lane.input_valid``           lane p's input register holds a shot
+=========================================  ====================================================
+
+The settings assertion follows section 8 of the specification. The paths
+from a pass's grid settings into its lane's grid stage are timed over two
+cycles, so on every edge on which lane p's grid register loads a shot the
+bench fails if any grid setting of pass p changed on either of the two
+edges before. It is live in all twelve runs of the inside build, which all
+pass on the RTL with the lane input registers. The RTL assertion compares
+the grid settings at the grid stage's inputs with their value one edge
+earlier and fails when the grid register loads a shot on the edge after a
+change or on the edge after that. It holds in all twelve runs of
+sign-off's bench.
+
+The resets placed in traffic (section 2.2) must meet a shot in at least
+one lane input register on the edge on which they take effect, which is
+edge e for a core reset and the second ``clk`` edge after k for an AXI
+reset. The run fails if none held one. The inside build found lane 2's
+register holding a shot at the long core reset and at the AXI reset
+during a write, and all four at the AXI reset during a read. Without the
+define the bench places the resets on the same shots and only prints that
+the registers were not seen.
+
+The assertion was seen to fail on a bench mutant, selected by the define
+``SETTINGS_MUTANT``, which no run of ``design.json`` sets. Once half of the
+sustained stream has been accepted, the mutant forces the register file's
+``busy`` input low for one write of GRID of pass 2 (``sf_shift`` 10 for
+9), so that the write takes effect while 266 shots are in flight. It was
+built and run as below.
+
+.. code-block:: sh
+
+   verilator --binary --timing -DFUNCTIONAL +define+INSIDE_CHECKS+SETTINGS_MUTANT \
+       --top-module leerfish_spl_tb --Mdir build/bench_mutant -o bench MODELS RTL tb/leerfish_spl_tb.sv
+   build/bench_mutant/bench +test=sustained +period_ns=7.27
+
+The write ended with OKAY, and the first failure was the line below. The
+pieces of lane 2 that were cut with the new pitch then failed against the
+vectors as well.
+
+.. code-block:: text
+
+   FAIL cycle 6182: grid settings of pass 2 changed on edge 6182, and lane 2 loads a shot into its grid register on edge 6183
+
+The same mutant built without ``INSIDE_CHECKS``, so that only the RTL
+assertion can see the write, stopped on the line below.
+
+.. code-block:: text
+
+   %Error: spl_grid.sv:238: Assertion failed in leerfish_spl_tb.dut.g_lane[2].u_lane.u_grid.settings_settled: spl_grid: shot loaded within two edges of a settings change
+
+2.10 Take rule mutants
+----------------------
+
+The lane input registers carry three assertions (``taken_twice`` and
+``take_unoffered`` in the dispatch, ``input_overwritten`` in the lane),
+live in every run. Each was seen to fail on a copy of the RTL with one
+fault in the take rule, run through the twelve runs. The faults and the
+first line that each gave are listed below.
+
+=========================================  ================================================================
+Fault in the take rule                     First failure
+=========================================  ================================================================
+offer ignores the taken flags              ``spl_dispatch: lane 1 took a shot that it had taken``
+lane takes without an offer                ``spl_dispatch: lane 0 took a shot that was not offered``
+lane ignores a full input register         ``spl_lane 2: shot taken over a full input register``
+busy without the delayed broadcast flag    bench passes; a probe of busy against the shots in the block
+                                           finds 69 cycles without busy in the latency run
+busy without the lane input register       as above, 69 cycles
+=========================================  ================================================================
+
+The two faults of ``busy`` are a miss of the bench: a gap of one cycle in
+``busy`` lets a configuration write through only if the write falls in
+that cycle, and no run places one there. The settings assertion then
+fails, as the mutant of section 2.9 shows. A lane that takes only into an
+empty input register loaded 500 shots in 1,000 cycles in the design
+review's own simulation (Leerfish-SPL design review, section 5). The
+twelve runs were not run on that copy.
+

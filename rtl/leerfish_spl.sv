@@ -107,12 +107,12 @@ module leerfish_spl #(
   logic [137:0] head_record;
   logic        dispatch_ready;
   logic        dispatch_busy;
-  logic        lane_valid;
   logic [95:0] lane_data;
   logic [20:0] lane_end_x;
   logic [20:0] lane_end_y;
 
-  logic [LANES-1:0] lane_ready;
+  logic [LANES-1:0] lane_offer;
+  logic [LANES-1:0] lane_take;
   logic [LANES-1:0] lane_busy;
 
   spl_shot_in u_shot_in (
@@ -149,8 +149,8 @@ module leerfish_spl #(
     .head_valid     (head_valid),
     .head_record    (head_record),
     .dispatch_ready (dispatch_ready),
-    .lane_ready     (lane_ready),
-    .lane_valid     (lane_valid),
+    .lane_offer     (lane_offer),
+    .lane_take      (lane_take),
     .lane_data      (lane_data),
     .lane_end_x     (lane_end_x),
     .lane_end_y     (lane_end_y),
@@ -185,8 +185,8 @@ module leerfish_spl #(
       .clk             (clk),
       .rst_n           (core_reset_n[lane]),
       .scan_en         (scan_en),
-      .shot_valid      (lane_valid),
-      .shot_ready      (lane_ready[lane]),
+      .shot_offer      (lane_offer[lane]),
+      .shot_take       (lane_take[lane]),
       .shot_data       (lane_data),
       .shot_end_x      (lane_end_x),
       .shot_end_y      (lane_end_y),

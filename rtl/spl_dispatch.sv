@@ -11,8 +11,8 @@ module spl_dispatch #(
   input  logic             head_valid,
   input  logic [137:0]     head_record,
   output logic             dispatch_ready,
-  input  logic [LANES-1:0] lane_ready,
-  output logic             lane_valid,
+  output logic [LANES-1:0] lane_offer,
+  input  logic [LANES-1:0] lane_take,
   output logic [95:0]      lane_data,
   output logic [20:0]      lane_end_x,
   output logic [20:0]      lane_end_y,
@@ -25,32 +25,46 @@ module spl_dispatch #(
   // Handshake
   // ------------------------------------------------------------------------
 
-  // The shot buffer sees only the skid flag, so the lane ready wires end
-  // at this register and never reach the prefetch queue.
+  // The shot buffer sees only the skid flag, so the lane take wires end at
+  // this register and never reach the prefetch queue.
   logic              broadcast_valid;
   logic [RECORD-1:0] broadcast_record;
   logic              skid_valid;
   logic [RECORD-1:0] skid_record;
-  logic              lanes_ready;
+  logic [LANES-1:0]  offer;
+  logic [LANES-1:0]  taken;
+  logic              all_taken;
   logic              broadcast_free;
   logic              broadcast_load;
   logic              skid_load;
+  logic              next_valid;
 
-  assign lanes_ready    = &lane_ready;
-  assign broadcast_free = !broadcast_valid | lanes_ready;
+  // Taken flags, kept inverted as offer flags
+  // The offer runs up to 2 mm to its lane, so it comes straight from a
+  // flip-flop. A lane has taken the shot while the broadcast register is
+  // valid and its offer flag is clear.
+  assign taken = {LANES{broadcast_valid}} & ~offer;
+
+  assign all_taken      = &(taken | lane_take);
+  assign broadcast_free = !broadcast_valid | all_taken;
+  assign next_valid     = skid_valid | head_valid;
   assign dispatch_ready = !skid_valid;
-  assign broadcast_load = broadcast_free & (skid_valid | head_valid);
+  assign broadcast_load = broadcast_free & next_valid;
   assign skid_load      = head_valid & !skid_valid & !broadcast_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       broadcast_valid <= 1'b0;
       skid_valid      <= 1'b0;
+      offer           <= '0;
     end else begin
       if (broadcast_free) begin
-        broadcast_valid <= skid_valid | head_valid;
+        broadcast_valid <= next_valid;
+        offer           <= {LANES{next_valid}};
+      end else begin
+        offer           <= offer & ~lane_take;
       end
-      skid_valid <= !broadcast_free & (skid_valid | head_valid);
+      skid_valid <= !broadcast_free & next_valid;
     end
   end
 
@@ -96,23 +110,41 @@ module spl_dispatch #(
     end
   end
 
-  assign lane_valid = broadcast_valid & lanes_ready;
+  assign lane_offer = offer;
   assign lane_data  = broadcast_record[95:0];
   assign lane_end_x = broadcast_record[116:96];
   assign lane_end_y = broadcast_record[137:117];
-  // A shot issued on the last edge is counted here until the lanes' own
-  // busy flags, which are registered, take it over. This keeps the lanes'
-  // ready chain out of their busy flags.
-  logic issued;
+
+  // ------------------------------------------------------------------------
+  // Busy
+  // ------------------------------------------------------------------------
+
+  // A shot that left the broadcast register on the last edge is counted
+  // here for one cycle, until the lane busy flags, which are registered,
+  // take it over. This keeps the lane take wires out of busy.
+  logic broadcast_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issued <= 1'b0;
+      broadcast_held <= 1'b0;
     end else begin
-      issued <= lane_valid;
+      broadcast_held <= broadcast_valid;
     end
   end
 
-  assign busy       = broadcast_valid | skid_valid | issued;
+  assign busy = broadcast_valid | skid_valid | broadcast_held;
+
+  // ------------------------------------------------------------------------
+  // Assertions
+  // ------------------------------------------------------------------------
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_check
+    always_ff @(posedge clk) begin
+      taken_twice : assert (!(taken[lane] && lane_take[lane]))
+        else $error("spl_dispatch: lane %0d took a shot that it had taken", lane);
+      take_unoffered : assert (!(lane_take[lane] && !offer[lane]))
+        else $error("spl_dispatch: lane %0d took a shot that was not offered", lane);
+    end
+  end
 
 endmodule

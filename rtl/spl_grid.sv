@@ -206,6 +206,39 @@ module spl_grid (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Settings check
+  // --------------------------------------------------------------------------
+
+  // The settings paths into this stage are timed over two cycles, so no shot
+  // may load here on the two edges after a setting changes.
+`ifndef SYNTHESIS
+  logic [81:0] settings_now;
+  logic [81:0] settings_before;
+  logic        settings_primed;
+  logic        settings_changed;
+
+  assign settings_now = {sf_shift, field_shift, sf_offset_x, sf_offset_y, field_offset_x, field_offset_y};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settings_before  <= '0;
+      settings_primed  <= 1'b0;
+      settings_changed <= 1'b0;
+    end else begin
+      settings_before  <= settings_now;
+      settings_primed  <= 1'b1;
+      settings_changed <= settings_primed && settings_now != settings_before;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    settings_settled : assert (!(rst_n && settings_primed && shot_load &&
+                                 (settings_now != settings_before || settings_changed)))
+      else $error("spl_grid: shot loaded within two edges of a settings change");
+  end
+`endif
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grid_valid <= 1'b0;

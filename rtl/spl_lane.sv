@@ -8,8 +8,8 @@ module spl_lane #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         shot_valid,
-  output logic         shot_ready,
+  input  logic         shot_offer,
+  output logic         shot_take,
   input  logic [95:0]  shot_data,
   input  logic [20:0]  shot_end_x,
   input  logic [20:0]  shot_end_y,
@@ -35,6 +35,53 @@ module spl_lane #(
 );
 
   logic stall;
+
+  // --------------------------------------------------------------------------
+  // Input register
+  // --------------------------------------------------------------------------
+
+  // The grid stage loads from here, so the broadcast register, up to 2 mm
+  // away, drives only this register.
+  logic        input_valid;
+  logic [95:0] input_data;
+  logic [20:0] input_end_x;
+  logic [20:0] input_end_y;
+  logic        shot_ready;
+  logic        grid_load;
+
+  assign grid_load = input_valid & shot_ready;
+  assign shot_take = shot_offer & (!input_valid | shot_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else if (shot_take) begin
+      input_valid <= 1'b1;
+    end else if (grid_load) begin
+      input_valid <= 1'b0;
+    end
+  end
+
+  logic input_clock;
+
+  spl_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (shot_take),
+    .scan_en     (scan_en),
+    .gated_clock (input_clock)
+  );
+
+  always_ff @(posedge input_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      input_data  <= '0;
+      input_end_x <= '0;
+      input_end_y <= '0;
+    end else begin
+      input_data  <= shot_data;
+      input_end_x <= shot_end_x;
+      input_end_y <= shot_end_y;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Grid
@@ -68,10 +115,10 @@ module spl_lane #(
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .shot_load      (shot_valid),
-    .shot_data      (shot_data),
-    .shot_end_x     (shot_end_x),
-    .shot_end_y     (shot_end_y),
+    .shot_load      (grid_load),
+    .shot_data      (input_data),
+    .shot_end_x     (input_end_x),
+    .shot_end_y     (input_end_y),
     .grid_release   (grid_release),
     .sf_shift       (sf_shift),
     .field_shift    (field_shift),
@@ -236,17 +283,17 @@ module spl_lane #(
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= grid_valid | store_busy | weight_valid | output_busy;
+      busy <= input_valid | grid_valid | store_busy | weight_valid | output_busy;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Dispatch check
+  // Input register check
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    shot_taken : assert (!shot_valid || shot_ready)
-      else $error("spl_lane %0d: shot offered while the lane was not ready", LANE);
+    input_overwritten : assert (!(shot_take && input_valid && !grid_load))
+      else $error("spl_lane %0d: shot taken over a full input register", LANE);
   end
 
 endmodule

@@ -20,14 +20,17 @@ module leerfish_spl_tb;
   localparam int FAILURE_LIMIT = 40;
   localparam int NEVER         = 32'h3FFF_FFFF;
 
-  // Shots that a waiting lane can hold past the two pieces in its skid
-  // buffer: broadcast, grid, cut, two read stages and select, plus two.
-  localparam int LANE_DEPTH = 8;
+  // Registers of a lane behind the three pieces of its skid buffer, each
+  // holding at most one shot: the eight cycles of the lane in the latency
+  // table, from its input register to the weight stage, load the output
+  // register last. Another lane can take one shot more.
+  localparam int LANE_DEPTH = 7;
+  localparam int SKID_PIECES = 3;
+  localparam int LANE_AHEAD = 1;
 
-  // Shots past the 258 that stop shot_ready which can still have pieces to
-  // send: the broadcast register, eight lane stages and skid entries, and
-  // three for lanes that run a few cycles apart.
-  localparam int IN_FLIGHT_MARGIN = 12;
+  // Shots that can stand ahead of the lanes: 258 in the input register and
+  // the buffer, the dispatch's skid register and the broadcast register
+  localparam int AHEAD_OF_LANES = FULL_SHOTS + 2;
 
   // Reset edges, in clk edges after the first edge that samples the pin at
   // its new level. The first edges of a run are never judged, because a
@@ -48,12 +51,21 @@ module leerfish_spl_tb;
   // busy must refuse, so that every other store has flushed its entries
   localparam int HELD_SETTLE = 200;
 
+  // Reset cases: shots cut four ways in one pass, back to back, that make a
+  // run, and the shot of a run whose acceptance starts a reset
+  localparam int CUT_RUN   = 40;
+  localparam int CUT_DELAY = 24;
+
+  // Latency case: idle cycles ahead of an isolated shot
+  localparam int ISOLATED_GAP = 40;
+
   // Back-pressure modes
   localparam int STALL_NONE   = 0;
   localparam int STALL_LANES  = 1;
   localparam int STALL_SPARSE = 2;
   localparam int STALL_COLUMN = 3;
   localparam int STALL_ALL    = 4;
+  localparam int STALL_ONE    = 5;
 
   // --------------------------------------------------------------------------
   // Register map
@@ -293,14 +305,16 @@ module leerfish_spl_tb;
   logic [127:0] shot_word [MAX_SHOTS];
   int           shot_count;
   logic [63:0]  done_word [MAX_SHOTS];
-  logic [111:0] lane_word [MAX_PIECES];
+  logic [127:0] lane_word [MAX_PIECES];
   logic [31:0]  expect_word [32];
   logic [31:0]  access_word [32];
 
   logic [103:0] ordered_piece [LANES][MAX_PIECES];
   int           ordered_count [LANES];
   int           released_expected [LANES][logic [103:0]];
+  int           released_owner [LANES][logic [103:0]][$];
   int           released_count [LANES];
+  logic         owns_release [MAX_SHOTS];
 
   logic [31:0]  config_value [logic [11:0]];
   logic         closes_column [MAX_SHOTS];
@@ -340,7 +354,10 @@ module leerfish_spl_tb;
     if (config_count == MAX_CONFIG) fatal("config.hex has no end marker");
 
     // Shots and the done counts after each
-    for (int i = 0; i < MAX_SHOTS; i++) shot_word[i] = '1;
+    for (int i = 0; i < MAX_SHOTS; i++) begin
+      shot_word[i]    = '1;
+      owns_release[i] = 1'b0;
+    end
     $readmemh(vector_path("shots.hex"), shot_word);
     shot_count = 0;
     while (shot_count < MAX_SHOTS && shot_word[shot_count] !== '1) shot_count++;
@@ -359,10 +376,12 @@ module leerfish_spl_tb;
       ordered_count[lane]  = 0;
       released_count[lane] = 0;
       released_expected[lane].delete();
+      released_owner[lane].delete();
       count = 0;
       while (count < MAX_PIECES && lane_word[count] !== '1) begin
         if (lane_word[count][104]) begin
           released_expected[lane][lane_word[count][103:0]] += 1;
+          released_owner[lane][lane_word[count][103:0]].push_back(int'(lane_word[count][127:112]));
           released_count[lane]++;
         end else begin
           ordered_piece[lane][ordered_count[lane]] = lane_word[count][103:0];
@@ -371,6 +390,8 @@ module leerfish_spl_tb;
         count++;
       end
       if (count == MAX_PIECES) fatal($sformatf("lane%0d.hex has no end marker", lane));
+      foreach (released_owner[lane][piece])
+        foreach (released_owner[lane][piece][i]) owns_release[released_owner[lane][piece][i]] = 1'b1;
       if (ordered_count[lane] != done_count(shot_count - 1, lane))
         fatal($sformatf("lane%0d.hex holds %0d pieces in order, done.hex ends at %0d",
                         lane, ordered_count[lane], done_count(shot_count - 1, lane)));
@@ -465,6 +486,7 @@ module leerfish_spl_tb;
   int   released_seen [LANES];
   int   accept_edge [MAX_SHOTS];
   int   first_piece_edge [MAX_SHOTS];
+  int   first_release_edge [MAX_SHOTS];
   int   latency_shot [LANES];
   int   busy_cycles;
   int   max_in_flight;
@@ -473,6 +495,12 @@ module leerfish_spl_tb;
   int   passes_completed;
   int   dispatch_bound;
   int   dispatch_lane;
+  int   dispatch_base;
+  int   bound_slack;
+  int   lane_first_edge [LANES][MAX_SHOTS];
+  int   lane_last_edge [LANES][MAX_SHOTS];
+  int   apart_shots;
+  logic pieces_barred;
   int   stalled_cycles [LANES];
   int   ready_low_cycles;
   int   drain_start_edge;
@@ -497,16 +525,24 @@ module leerfish_spl_tb;
     drain_start_edge   = clk_edges;
     drain_end_edge     = clk_edges;
     drain_cycles       = -1;
+    bound_slack        = NEVER;
+    apart_shots        = 0;
+    pieces_barred      = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       stalled_cycles[lane] = 0;
       next_ordered[lane]   = 0;
       released_seen[lane]  = 0;
       latency_shot[lane]   = 0;
       released_left[lane]  = released_expected[lane];
+      for (int shot = 0; shot < shot_count; shot++) begin
+        lane_first_edge[lane][shot] = -1;
+        lane_last_edge[lane][shot]  = -1;
+      end
     end
     for (int shot = 0; shot < shot_count; shot++) begin
-      accept_edge[shot]      = -1;
-      first_piece_edge[shot] = -1;
+      accept_edge[shot]        = -1;
+      first_piece_edge[shot]   = -1;
+      first_release_edge[shot] = -1;
     end
   endfunction
 
@@ -549,9 +585,31 @@ module leerfish_spl_tb;
     end
     pass_active = 1'b0;
     passes_completed++;
+    count_lanes_apart();
     $display("pass %0d: %0d shots, shot_ready low %0d cycles, lanes waiting on piece_ready %0d %0d %0d %0d cycles",
              passes_completed, pass_accepted, ready_low_cycles, stalled_cycles[0], stalled_cycles[1],
              stalled_cycles[2], stalled_cycles[3]);
+    if (bound_slack < NEVER)
+      $display("pass %0d: while a lane waited on piece_ready, the others came within %0d shots of the bound",
+               passes_completed, bound_slack);
+  endfunction
+
+  // Shots whose successor reached the port of one lane no later than another
+  // lane's last piece of the shot. Lanes that take every shot on one
+  // edge never do this without back-pressure, since every lane has the same
+  // stages from the cut to the port.
+  function automatic void count_lanes_apart();
+    apart_shots = 0;
+    for (int shot = 0; shot + 1 < shot_count; shot++) begin
+      logic apart;
+      apart = 1'b0;
+      for (int ahead = 0; ahead < LANES; ahead++)
+        for (int behind = 0; behind < LANES; behind++)
+          if (ahead != behind && lane_first_edge[ahead][shot + 1] >= 0 && lane_last_edge[behind][shot] >= 0 &&
+              lane_first_edge[ahead][shot + 1] <= lane_last_edge[behind][shot])
+            apart = 1'b1;
+      if (apart) apart_shots++;
+    end
   endfunction
 
   // --------------------------------------------------------------------------
@@ -572,6 +630,7 @@ module leerfish_spl_tb;
       if (released_left[lane].exists(piece) && released_left[lane][piece] > 0) begin
         released_left[lane][piece] -= 1;
         released_seen[lane]++;
+        if (released_owner[lane][piece].size() > 1) void'(released_owner[lane][piece].pop_front());
       end else begin
         fail($sformatf("lane %0d: released piece not expected or sent once too often: %s", lane, piece_text(piece)));
       end
@@ -584,22 +643,37 @@ module leerfish_spl_tb;
       return;
     end
     shot = owner_shot(lane, next_ordered[lane]);
-    if (dispatch_lane >= 0 && shot > dispatch_bound)
-      fail($sformatf("lane %0d sent a piece of shot %0d while lane %0d waits on piece_ready with its pieces of shot %0d",
-                     lane, shot, dispatch_lane, dispatch_bound - LANE_DEPTH));
+    if (dispatch_lane >= 0 && lane != dispatch_lane) begin
+      if (dispatch_bound - shot < bound_slack) bound_slack = dispatch_bound - shot;
+      if (shot > dispatch_bound)
+        fail($sformatf("lane %0d sent a piece of shot %0d while lane %0d waits on piece_ready with a piece of shot %0d third in its skid buffer, bound %0d",
+                       lane, shot, dispatch_lane, dispatch_base, dispatch_bound));
+    end
     if (piece !== ordered_piece[lane][next_ordered[lane]])
       fail($sformatf("lane %0d piece %0d in order: expected %s, got %s", lane, next_ordered[lane],
                      piece_text(ordered_piece[lane][next_ordered[lane]]), piece_text(piece)));
     next_ordered[lane]++;
   endfunction
 
-  // The piece on the port is the next one in order, so the shot that it
-  // belongs to follows from the done counts.
-  function automatic void note_presented(int lane, int edge_number);
+  // A piece in order on the port is the next one in order, so the shot that
+  // it belongs to follows from the done counts. A released piece belongs to
+  // the shot whose closing or eviction released it.
+  function automatic void note_presented(int lane, logic [103:0] piece, int edge_number);
     int shot;
-    while (latency_shot[lane] < shot_count && done_count(latency_shot[lane], lane) <= next_ordered[lane])
-      latency_shot[lane]++;
-    shot = latency_shot[lane];
+    if (piece[103]) begin
+      if (!released_owner[lane].exists(piece) || released_owner[lane][piece].size() == 0) return;
+      shot = released_owner[lane][piece][0];
+      if (shot < pass_accepted && first_release_edge[shot] < 0) first_release_edge[shot] = edge_number;
+      return;
+    end else begin
+      while (latency_shot[lane] < shot_count && done_count(latency_shot[lane], lane) <= next_ordered[lane])
+        latency_shot[lane]++;
+      shot = latency_shot[lane];
+      if (shot < shot_count) begin
+        if (lane_first_edge[lane][shot] < 0) lane_first_edge[lane][shot] = edge_number;
+        lane_last_edge[lane][shot] = edge_number;
+      end
+    end
     if (shot < pass_accepted && first_piece_edge[shot] < 0) first_piece_edge[shot] = edge_number;
   endfunction
 
@@ -617,6 +691,35 @@ module leerfish_spl_tb;
       else low = middle + 1;
     end
     return low;
+  endfunction
+
+  // The count-th shot from first on that has a piece in order in the lane,
+  // counting on past the end of the stream. A shot whose pieces a lane holds
+  // leaves its stages, so the stages bound only the shots that show.
+  function automatic int visible_shot(int lane, int first, int count);
+    int found;
+    found = 0;
+    for (int shot = first; shot < shot_count; shot++)
+      if (done_count(shot, lane) > done_count(shot - 1, lane)) begin
+        found++;
+        if (found == count) return shot;
+      end
+    return shot_count + count - found;
+  endfunction
+
+  // Shots accepted and not finished that the block can hold: the shots in
+  // the skid buffer and stages of a lane that has not finished the oldest,
+  // and those ahead of that lane, of which the other lanes can hold one.
+  function automatic int in_flight_limit();
+    int limit;
+    int last;
+    limit = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (next_ordered[lane] < done_count(pass_done, lane)) begin
+        last = visible_shot(lane, pass_done, SKID_PIECES + LANE_DEPTH + 1) - 1;
+        if (last - pass_done + 1 + AHEAD_OF_LANES > limit) limit = last - pass_done + 1 + AHEAD_OF_LANES;
+      end
+    return limit;
   endfunction
 
   function automatic void update_done();
@@ -713,6 +816,9 @@ module leerfish_spl_tb;
     core_unsure     = edge_number == core_exit_edge + 2;
     core_blocks_axi = edge_number > core_entry_edge && edge_number <= core_rise_edge + CORE_AXI_BLOCKED;
     if (core_in_reset && edge_number >= FIRST_JUDGED) core_started = 1'b1;
+    if (core_started && core_in_reset) pieces_barred = 1'b1;
+    if (edge_number == core_entry_edge) core_entry_held = lane_input_held;
+    if (edge_number == axi_fall_edge + 2) axi_entry_held = lane_input_held;
     scan_pulse_settling = edge_number >= scan_pulse_edge && edge_number < scan_pulse_edge + SCAN_PULSE_SETTLE;
     quiet = core_started && !core_in_reset && !core_unsure && !scan_pulse_settling;
 
@@ -740,23 +846,28 @@ module leerfish_spl_tb;
     in_flight   = pass_accepted - pass_done;
     if (pass_active && !pass_cut && outstanding) busy_cycles++;
     if (in_flight > max_in_flight) max_in_flight = in_flight;
-    if (quiet && in_flight > FULL_SHOTS + IN_FLIGHT_MARGIN && !in_flight_reported) begin
-      fail($sformatf("%0d shots accepted and not finished, more than the buffer and its registers hold", in_flight));
+    if (quiet && pass_active && !pass_cut && in_flight > AHEAD_OF_LANES + SKID_PIECES + LANE_DEPTH &&
+        in_flight > in_flight_limit() && !in_flight_reported) begin
+      fail($sformatf("%0d shots accepted and not finished, more than the buffer, its registers and the lanes hold (%0d)",
+                     in_flight, in_flight_limit()));
       in_flight_reported = 1'b1;
     end
     if (pass_active && quiet && shot_ready === 1'b0) ready_low_cycles++;
     if (quiet && quiet_before && check_ready_full && shot_ready === 1'b0 && in_flight < FULL_SHOTS)
       fail($sformatf("shot_ready low with only %0d shots in the block", in_flight));
 
-    // A lane waiting on piece_ready stops after two more pieces, and the
-    // dispatch then holds every other lane.
+    // A lane waiting on piece_ready stops once its skid buffer holds three
+    // pieces. Behind them it holds at most one shot a stage, and the other
+    // lanes can take one shot more than it has taken.
     dispatch_bound = NEVER;
+    dispatch_base  = NEVER;
     dispatch_lane  = -1;
     if (quiet && pass_active && !pass_cut)
       for (int lane = 0; lane < LANES; lane++)
         if (piece_valid[lane] === 1'b1 && piece_ready[lane] === 1'b0 &&
-            owner_shot(lane, next_ordered[lane] + 2) < dispatch_bound - LANE_DEPTH) begin
-          dispatch_bound = owner_shot(lane, next_ordered[lane] + 2) + LANE_DEPTH;
+            owner_shot(lane, next_ordered[lane] + 2) < dispatch_base) begin
+          dispatch_base  = owner_shot(lane, next_ordered[lane] + 2);
+          dispatch_bound = visible_shot(lane, dispatch_base + 1, LANE_DEPTH + 1) - 1 + LANE_AHEAD;
           dispatch_lane  = lane;
         end
 
@@ -778,8 +889,10 @@ module leerfish_spl_tb;
                          piece_text(data_before[lane]), piece_text(piece)));
       end
       if (pass_active && piece_valid[lane] === 1'b1 && piece_ready[lane] === 1'b0) stalled_cycles[lane]++;
+      if (quiet && pieces_barred && piece_valid[lane] === 1'b1)
+        fail($sformatf("lane %0d: piece sent after a core reset, before any new shot: %s", lane, piece_text(piece)));
       if (core_started && piece_valid[lane] === 1'b1) begin
-        if (pass_active && !pass_cut && !piece[103]) note_presented(lane, edge_number);
+        if (pass_active && !pass_cut) note_presented(lane, piece, edge_number);
         if (piece_ready[lane] === 1'b1) take_piece(lane, piece);
       end
       valid_before[lane] = piece_valid[lane];
@@ -888,6 +1001,59 @@ module leerfish_spl_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Checks inside the design
+  // --------------------------------------------------------------------------
+
+  // Built only with +define+INSIDE_CHECKS. Sign-off fails a bench that
+  // reaches inside the design, and a netlist has none of these names, so
+  // its build leaves them out and the twelve runs are repeated with them.
+  logic [LANES-1:0] lane_input_held;
+  logic [LANES-1:0] core_entry_held;
+  logic [LANES-1:0] axi_entry_held;
+
+`ifdef INSIDE_CHECKS
+  for (genvar pass = 0; pass < LANES; pass++) begin : g_inside
+    wire  [81:0] settings = {dut.u_regs.g_pass[pass].sf_shift_value, dut.u_regs.g_pass[pass].field_shift_value,
+                             dut.u_regs.g_pass[pass].sf_offset_x_value, dut.u_regs.g_pass[pass].sf_offset_y_value,
+                             dut.u_regs.g_pass[pass].field_offset_x_value,
+                             dut.u_regs.g_pass[pass].field_offset_y_value};
+    wire         grid_load = dut.g_lane[pass].u_lane.u_grid.shot_load;
+    logic [81:0] settings_before;
+    int          changed_edge = -NEVER;
+
+    assign lane_input_held[pass] = dut.g_lane[pass].u_lane.input_valid;
+
+    // The grid settings reach the grid stage over two cycles, so they must
+    // not change on either of the two edges before a grid load.
+    always @(negedge clk) begin : settings_check
+      int edge_number;
+      edge_number = clk_edges + 1;
+      if (settings !== settings_before) changed_edge = edge_number - 1;
+      settings_before = settings;
+      if (grid_load === 1'b1 && edge_number >= FIRST_JUDGED && edge_number - changed_edge <= 2)
+        fail($sformatf("grid settings of pass %0d changed on edge %0d, and lane %0d loads a shot into its grid register on edge %0d",
+                       pass, changed_edge, pass, edge_number));
+    end
+  end
+`else
+  assign lane_input_held = '0;
+`endif
+
+`ifdef SETTINGS_MUTANT
+  // Bench mutant: the register file sees busy low for one GRID write to
+  // pass 2 made while shots are in flight, so that the write takes effect
+  task automatic settings_mutant_write();
+    int response;
+    while (!(pass_active && pass_accepted >= shot_count / 2)) tick_clk();
+    force dut.u_regs.busy = 1'b0;
+    axi_write(pass_address(2, GRID), 32'h00000C0A, 4'hF, 0, response);
+    release dut.u_regs.busy;
+    $display("settings mutant: GRID write to pass 2 with %0d shots in flight ended with %s", pass_accepted - pass_done,
+             response_name(response));
+  endtask
+`endif
+
+  // --------------------------------------------------------------------------
   // Piece ready and feedthrough drivers
   // --------------------------------------------------------------------------
 
@@ -896,6 +1062,7 @@ module leerfish_spl_tb;
   int               stall_left [LANES];
   int               column_delay;
   int               column_length;
+  int               held_lane;
   logic             pchk_toggle;
 
   always @(posedge clk) begin : ready_driver
@@ -923,6 +1090,13 @@ module leerfish_spl_tb;
         for (int lane = 0; lane < LANES; lane++)
           if (stall_lanes[lane] && stall_left[lane] == 0 && $urandom_range(0, 7) == 0)
             stall_left[lane] = $urandom_range(1, 6);
+      end
+      STALL_ONE: begin
+        // Each lane in turn, long enough for every other lane to stop
+        if (stall_left.sum() == 0 && $urandom_range(0, 19) == 0) begin
+          stall_left[held_lane] = $urandom_range(30, 400);
+          held_lane             = (held_lane + 1) % LANES;
+        end
       end
       STALL_COLUMN: begin
         // Every lane stops a few cycles after a shot that comes just ahead
@@ -1290,10 +1464,12 @@ module leerfish_spl_tb;
   // The transfer is taken on or just after the first edge that samples
   // rst_n low. The core reset reaches the AXI slave before the earliest
   // response, so the transfer must end with SLVERR, and a read must return
-  // zero data. A long reset is released just after an axi_aclk edge, so that
-  // the caller can offer an access which the very next axi_aclk edge sees.
+  // zero data. A long reset is released so that the first edge that samples
+  // rst_n high lies between axi_aclk edges, or on one with release_on_axi
+  // set, and the caller stands just after an edge of clk from which it can
+  // offer an access before the slave can take one.
   task automatic core_reset_with_cut_transfer(input logic write, input int cycles, input logic between,
-                                              input string what);
+                                              input logic release_on_axi, input string what);
     int          response;
     logic [31:0] value;
     logic        done;
@@ -1314,6 +1490,7 @@ module leerfish_spl_tb;
       stop_stream();
       while (!done) tick_clk();
       tick_axi();
+      if (release_on_axi) tick_clk();
     end else begin
       stream_abort = 1'b1;
       tick_clk();
@@ -1359,6 +1536,60 @@ module leerfish_spl_tb;
     if (write_taken_edge > first_low + CORE_ENTRY_BETWEEN && response != OKAY)
       fail($sformatf("%s: write taken after the reset ended with %s, expected OKAY", what, response_name(response)));
   endtask
+
+  // First edge on which the slave can take a transfer after a core reset:
+  // the second axi_aclk edge after the one of m + 3 and m + 4. The axi_aclk
+  // edges are the odd edges of clk.
+  function automatic int core_first_transfer();
+    int seen;
+    seen = core_rise_edge + 3;
+    if (seen % 2 == 0) seen++;
+    return seen + 4;
+  endfunction
+
+  // After an AXI reset alone the slave takes a transfer from the fourth
+  // axi_aclk edge after the first that samples axi_aresetn high.
+  function automatic int axi_first_transfer();
+    return axi_rise_edge + 8;
+  endfunction
+
+  function automatic void check_first_transfer(input int taken, input int expected, input int released,
+                                              input string what);
+    if (taken != expected)
+      fail($sformatf("%s: transfer offered ahead of the reset release taken on edge %0d, expected edge %0d", what,
+                     taken, expected));
+    else
+      $display("%s: transfer taken on edge %0d, %0d edges after the first that samples the reset released", what,
+               taken, taken - released);
+  endfunction
+
+  // A reset in mid-traffic must meet a shot in at least one lane input
+  // register. Only the bench built with INSIDE_CHECKS can see them.
+  function automatic void confirm_held(input logic [LANES-1:0] held, input string what);
+`ifdef INSIDE_CHECKS
+    if (held === '0) fail($sformatf("%s: no lane input register held a shot on the edge the reset took effect", what));
+    else $display("%s: lane input registers %b held a shot on the edge the reset took effect", what, held);
+`else
+    $display("%s: lane input registers not seen, since the bench is built without INSIDE_CHECKS", what);
+`endif
+  endfunction
+
+  // Start of a run of shots cut four ways, back to back
+  function automatic int cut_run(input int which);
+    int length;
+    int found;
+    length = 0;
+    found  = 0;
+    for (int shot = 0; shot < shot_count; shot++) begin
+      length = shot_word[shot][103:96] == 8'd4 && shot_word[shot][119:104] == 16'd0 ? length + 1 : 0;
+      if (length == CUT_RUN) begin
+        if (found == which) return shot - CUT_RUN + 1;
+        found++;
+      end
+    end
+    fatal($sformatf("case %s has no run %0d of %0d shots cut four ways", case_name, which, CUT_RUN));
+    return 0;
+  endfunction
 
   // Scan mode bypasses both reset synchronizers. These pulses start a
   // quarter period after a clk edge and last an eighth of a period, so no
@@ -1436,6 +1667,11 @@ module leerfish_spl_tb;
 
   task automatic run_sustained();
     real percent;
+`ifdef SETTINGS_MUTANT
+    fork
+      settings_mutant_write();
+    join_none
+`endif
     run_plain("sustained");
     percent = busy_cycles > 0 ? 100.0 * ideal_cycles / busy_cycles : 0.0;
     $display("sustained: %0d shots, %0d ideal cycles, %0d cycles with a shot in the block, buffer peak %0d",
@@ -1444,37 +1680,62 @@ module leerfish_spl_tb;
     $display("FIGURE throughput_pct %0.2f", percent);
   endtask
 
+  // Shots marked in shots.hex stand close behind held slivers. The others
+  // come 40 idle cycles apart and find no shot in the block. The figure
+  // counts a shot's own pieces only. The worst with the pieces that a shot
+  // releases counted as its own is printed beside it.
   task automatic run_latency();
-    int worst;
-    int worst_shot;
-    int held;
-    int latency;
+    int   worst [2][2];
+    int   worst_shot [2][2];
+    int   measured [2][2];
+    int   held;
+    int   latency;
+    int   group;
+    int   first;
     logic visible;
+    string names [2] = '{"isolated shots", "column close behind held slivers"};
     run_plain("latency");
-    worst      = 0;
-    worst_shot = -1;
+    worst      = '{'{0, 0}, '{0, 0}};
+    worst_shot = '{'{-1, -1}, '{-1, -1}};
+    measured   = '{'{0, 0}, '{0, 0}};
     held       = 0;
     for (int shot = 0; shot < shot_count; shot++) begin
       visible = 1'b0;
       for (int lane = 0; lane < LANES; lane++)
         if (done_count(shot, lane) > done_count(shot - 1, lane)) visible = 1'b1;
-      if (!visible) begin
-        held++;
-        continue;
-      end
-      if (accept_edge[shot] < 0 || first_piece_edge[shot] < 0) begin
-        fail($sformatf("shot %0d: no piece of it seen on any lane", shot));
-        continue;
-      end
-      latency = first_piece_edge[shot] - accept_edge[shot];
-      if (latency > worst) begin
-        worst      = latency;
-        worst_shot = shot;
+      group = int'(shot_word[shot][120]);
+      if (!group && shot_word[shot][119:104] < ISOLATED_GAP)
+        fail($sformatf("shot %0d: not marked, and only %0d idle cycles after the shot before", shot,
+                       shot_word[shot][119:104]));
+      if (!visible) held++;
+      if (visible && first_piece_edge[shot] < 0) fail($sformatf("shot %0d: no piece of it seen on any lane", shot));
+      if (owns_release[shot] && first_release_edge[shot] < 0)
+        fail($sformatf("shot %0d: none of the pieces it releases seen on any lane", shot));
+      if (accept_edge[shot] < 0) continue;
+
+      // Own pieces, then own and released pieces
+      for (int rule = 0; rule < 2; rule++) begin
+        first = visible ? first_piece_edge[shot] : -1;
+        if (rule == 1 && first_release_edge[shot] >= 0 && (first < 0 || first_release_edge[shot] < first))
+          first = first_release_edge[shot];
+        if (first < 0) continue;
+        latency = first - accept_edge[shot];
+        measured[rule][group]++;
+        if (latency > worst[rule][group]) begin
+          worst[rule][group]      = latency;
+          worst_shot[rule][group] = shot;
+        end
       end
     end
-    $display("latency: worst %0d cycles (shot %0d) over %0d shots; %0d shots have every piece held and no latency",
-             worst, worst_shot, shot_count - held, held);
-    $display("FIGURE latency_cycles %0d", worst);
+    for (int group = 0; group < 2; group++)
+      $display("latency: %s worst %0d cycles (shot %0d) over %0d shots", names[group], worst[0][group],
+               worst_shot[0][group], measured[0][group]);
+    $display("latency: %0d shots have every piece held, so have no latency", held);
+    for (int group = 0; group < 2; group++)
+      $display("latency: released pieces counted as the shot's own, %s worst %0d cycles (shot %0d) over %0d shots",
+               names[group], worst[1][group], worst_shot[1][group], measured[1][group]);
+    if (measured[0][1] == 0) fail("latency case has no shot behind held slivers");
+    $display("FIGURE latency_cycles %0d", worst[0][0] > worst[0][1] ? worst[0][0] : worst[0][1]);
   endtask
 
   task automatic run_virus();
@@ -1502,33 +1763,45 @@ module leerfish_spl_tb;
                access_word[2 * LANES + 1]);
   endtask
 
+  // The first pass runs without back-pressure, and the shots that one pass
+  // alone cuts must let the lanes run one shot apart. The third holds one
+  // lane at a time for 30 to 400 cycles while the others run.
   task automatic run_backpressure();
     load_case("backpressure");
     reset_both();
     apply_config();
+    play_pass(STALL_NONE, '0);
+    $display("backpressure: %0d of %0d shots had the next shot at a lane's port no later than another lane's last piece of them",
+             apart_shots, shot_count);
+    if (apart_shots == 0) fail("lanes never ran one shot apart, as if every lane took each shot on one edge");
     play_pass(STALL_LANES, '1);
-    check_counters(1);
+    play_pass(STALL_ONE, '1);
+    if (bound_slack == NEVER) fail("no lane sent a piece while another lane waited on piece_ready");
+    check_counters(3);
   endtask
 
   task automatic run_reset_core();
     logic [11:0] first_address;
+    logic [31:0] value;
     int          response;
     load_case("reset_core");
     reset_both();
     apply_config();
 
-    // Long core reset with a shot offered and a write being taken, first
-    // sampled on an axi_aclk edge
+    // Long core reset in a run of shots that pass 2 alone cuts, with a shot
+    // offered and a write being taken, first sampled on an axi_aclk edge
     begin_pass();
     start_stream();
-    wait_accepted(shot_count / 2);
-    core_reset_with_cut_transfer(1'b1, 40, 1'b0, "long core reset");
+    wait_accepted(cut_run(0) + CUT_DELAY);
+    core_reset_with_cut_transfer(1'b1, 40, 1'b0, 1'b0, "long core reset");
+    confirm_held(core_entry_held, "long core reset");
 
     // Write offered on the first axi_aclk edge after the release
     first_address = pass_address(0, MIN_WIDTH);
     axi_write_now(first_address, 32'h00001234, 4'hF, 0, response);
     if (response != OKAY)
       fail($sformatf("write offered with the core reset release ended with %s, expected OKAY", response_name(response)));
+    check_first_transfer(write_taken_edge, core_first_transfer(), core_rise_edge, "write after the long core reset");
     read_check(first_address, 32'h00001234, OKAY, "first write after the core reset");
     check_reset_values(first_address, "registers after the core reset");
     write_check(first_address, register_reset(MIN_WIDTH), 4'hF, OKAY, "restore");
@@ -1538,7 +1811,7 @@ module leerfish_spl_tb;
     begin_pass();
     start_stream();
     wait_accepted(shot_count / 3);
-    core_reset_with_cut_transfer(1'b1, 1, 1'b1, "one-cycle core reset");
+    core_reset_with_cut_transfer(1'b1, 1, 1'b1, 1'b0, "one-cycle core reset");
     repeat (30) tick_clk();
     check_reset_values(12'hFFF, "registers after the one-cycle core reset");
 
@@ -1548,10 +1821,16 @@ module leerfish_spl_tb;
     repeat (10) tick_clk();
     check_reset_values(12'hFFF, "registers after the third core reset");
 
-    // Read cut by a long core reset, first sampled between axi_aclk edges,
-    // with the block configured
+    // Read cut by a long core reset, first sampled between axi_aclk edges
+    // and released on one, with the block configured, then a read offered
+    // before the slave can take it
     apply_config();
-    core_reset_with_cut_transfer(1'b0, 40, 1'b1, "core reset during a read");
+    core_reset_with_cut_transfer(1'b0, 40, 1'b1, 1'b1, "core reset during a read");
+    axi_read_now(ID, 0, value, response);
+    if (response != OKAY || value !== ID_VALUE)
+      fail($sformatf("read offered with the core reset release: %s with %08h, expected OKAY with %08h",
+                     response_name(response), value, ID_VALUE));
+    check_first_transfer(read_taken_edge, core_first_transfer(), core_rise_edge, "read after the core reset during a read");
     check_reset_values(12'hFFF, "registers after the core reset during a read");
 
     // rst_n pulse in scan mode, configured and idle
@@ -1608,19 +1887,24 @@ module leerfish_spl_tb;
     begin_pass();
     start_stream();
 
-    wait_accepted(shot_count / 3);
+    // Each AXI reset falls in a run of shots that pass 2 alone cuts
+    wait_accepted(cut_run(0) + CUT_DELAY);
     axi_reset_in_flight(1'b1, "AXI reset during a write");
+    confirm_held(axi_entry_held, "AXI reset during a write");
     address = pass_address(1, GRID);
     axi_read_now(address, 0, value, response);
     if (response != OKAY || value !== configured(address))
       fail($sformatf("read offered with the AXI reset release: %s with %08h, expected OKAY with %08h",
                      response_name(response), value, configured(address)));
+    check_first_transfer(read_taken_edge, axi_first_transfer(), axi_rise_edge, "read after the AXI reset during a write");
 
-    wait_accepted(2 * shot_count / 3);
+    wait_accepted(cut_run(1) + CUT_DELAY);
     axi_reset_in_flight(1'b0, "AXI reset during a read");
+    confirm_held(axi_entry_held, "AXI reset during a read");
     axi_write_now(COUNTER_CLEAR, 32'h0, 4'hF, 0, response);
     if (response != OKAY)
       fail($sformatf("write offered with the AXI reset release ended with %s, expected OKAY", response_name(response)));
+    check_first_transfer(write_taken_edge, axi_first_transfer(), axi_rise_edge, "write after the AXI reset during a read");
 
     // axi_aresetn pulse in scan mode with a write response pending
     scan_mode_axi_pulse();
@@ -2047,6 +2331,10 @@ module leerfish_spl_tb;
     stall_lanes         = '0;
     column_delay        = 0;
     column_length       = 0;
+    held_lane           = 0;
+    pieces_barred       = 1'b0;
+    bound_slack         = NEVER;
+    dispatch_base       = NEVER;
     pchk_toggle         = 1'b0;
     cycle_limit         = 400000;
     for (int lane = 0; lane < LANES; lane++) begin

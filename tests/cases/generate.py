@@ -44,13 +44,16 @@ class Case:
     stream: list = field(default_factory=list)
     access: bool = False
     sweep: bool = False
+    marked: set = field(default_factory=set)
 
-    def add(self, shot, idle=0):
+    def add(self, shot, idle=0, mark=False):
+        if mark:
+            self.marked.add(len(self.stream))
         self.stream.append((shot, idle))
 
-    def extend(self, shots, idle=0):
+    def extend(self, shots, idle=0, mark=False):
         for shot in shots:
-            self.add(shot, idle)
+            self.add(shot, idle, mark)
 
     def set_idle(self, position, idle):
         shot, _ = self.stream[position]
@@ -102,12 +105,21 @@ def set_bits(word):
         word ^= low
 
 
+# A released piece belongs to the shot that closed its entry, whose flush
+# tokens release it, or else to the shot whose sliver evicts it.
 class TracedLane(Lane):
     def __init__(self, config):
         super().__init__(config)
         self.writes_by_index = [0] * STORE_ENTRIES
         self.closes_by_index = [0] * STORE_ENTRIES
         self.releases_by_index = [0] * STORE_ENTRIES
+        self.shot_number = -1
+        self.closer = [0] * STORE_ENTRIES
+        self.release_owners = []
+
+    def take_shot(self, shot):
+        self.shot_number += 1
+        super().take_shot(shot)
 
     def write(self, index, piece):
         super().write(index, piece)
@@ -116,9 +128,12 @@ class TracedLane(Lane):
     def close(self, mask):
         for index in set_bits(self.valid & mask & ~self.closed):
             self.closes_by_index[index] += 1
+            self.closer[index] = self.shot_number
         super().close(mask)
 
     def release(self, index):
+        closed = self.closed >> index & 1
+        self.release_owners.append(self.closer[index] if closed else self.shot_number)
         super().release(index)
         self.releases_by_index[index] += 1
 
@@ -159,13 +174,21 @@ def write_case(case):
     write_hex(folder / "config.hex", 64, [address << 32 | data for address, data in writes])
 
     shot_words = []
-    for (shot, idle), cycles in zip(case.stream, splitter.ideal_cycles):
-        shot_words.append(shot.pack() | cycles << 96 | idle << 104)
+    for position, ((shot, idle), cycles) in enumerate(zip(case.stream, splitter.ideal_cycles)):
+        mark = position in case.marked
+        shot_words.append(shot.pack() | cycles << 96 | idle << 104 | mark << 120)
     write_hex(folder / "shots.hex", 128, shot_words)
 
+    # Released pieces carry their owner shot in bits 127:112
     for number, lane in enumerate(splitter.lanes):
-        words = [piece.pack() | piece.released << 104 for piece in lane.sent]
-        write_hex(folder / f"lane{number}.hex", 112, words)
+        owners = iter(lane.release_owners)
+        words = []
+        for piece in lane.sent:
+            owner = next(owners) if piece.released else 0
+            if owner >= 1 << 16:
+                raise ValueError(f"{case.name}: owner shot {owner} does not fit 16 bits")
+            words.append(piece.pack() | piece.released << 104 | owner << 112)
+        write_hex(folder / f"lane{number}.hex", 128, words)
 
     done_words = []
     for counts in splitter.done:
@@ -305,6 +328,24 @@ class Traffic:
     def gap(self, longest=3):
         return self.random.randrange(longest + 1)
 
+    # Four ways in one pass and uncut in the others, with every piece at
+    # least as wide as the largest min_width, so that no pass holds it
+    def cut_in_pass(self, pass_number):
+        config = self.configs[pass_number]
+        least = max(config.min_width for config in self.configs)
+        for _ in range(20000):
+            x = self.cursor + self.random.randrange(512)
+            y = self.row_base + self.random.randrange(4096)
+            corner_x = x + config.x_axis.pitch - config.x_axis.position_in_subfield(x)
+            corner_y = y + config.y_axis.pitch - config.y_axis.position_in_subfield(y)
+            left, right, below, above = (self.random.randrange(least, 3 * least) for _ in range(4))
+            shot = Shot(corner_x - left, corner_y - below, left + right, below + above, self.dose())
+            found = classes(self.configs, shot)
+            if found[pass_number] == "four" and all_uncut(found[:pass_number] + found[pass_number + 1:]):
+                self.advance()
+                return shot
+        raise RuntimeError(f"no shot cut in pass {pass_number} alone")
+
 
 def mixed_stream(case, traffic, count, longest_gap=3):
     while len(case.stream) < count:
@@ -382,6 +423,9 @@ EDGE_WEIGHTS = [(32, 40, 48), (24, 36, 60), (40, 30, 20), (32, 64, 128)]
 # Idle cycles ahead of the last shot of the axi case
 AXI_HELD_PAUSE = 1000
 
+# Shots in each run of the reset cases that pass 2 alone cuts
+RESET_RUN = 60
+
 
 # ----------------------------------------------------------------------------
 # Random mixes
@@ -411,6 +455,38 @@ def sustained():
 def mixed_case(name, seed, count):
     case = Case(name, DIFFERENT_GRIDS)
     mixed_stream(case, Traffic(DIFFERENT_GRIDS, seed=seed), count)
+    case.end_with_last()
+    return case
+
+
+# Mixed traffic, then shots cut four ways in one pass each in turn, so that
+# the lanes take them on different edges, then uncut shots of one piece in
+# every pass, so that a lane held on piece_ready lets the others run as far
+# ahead as the dispatch allows
+def backpressure():
+    case = Case("backpressure", DIFFERENT_GRIDS)
+    traffic = Traffic(DIFFERENT_GRIDS, seed=3)
+    mixed_stream(case, traffic, 300)
+    for number in range(120):
+        case.add(traffic.cut_in_pass(number % LANES))
+    for _ in range(150):
+        case.add(traffic.draw(all_uncut, 40, 300))
+        traffic.advance()
+    case.end_with_last()
+    return case
+
+
+# Mixed traffic with runs of back-to-back shots cut four ways in pass 2
+# alone, in which the testbench places its resets. Lane 2 then keeps the
+# next shot in its input register while it cuts.
+def reset_case(name, seed, runs):
+    case = Case(name, DIFFERENT_GRIDS)
+    traffic = Traffic(DIFFERENT_GRIDS, seed=seed)
+    for _ in range(runs):
+        mixed_stream(case, traffic, len(case.stream) + 100)
+        for _ in range(RESET_RUN):
+            case.add(traffic.cut_in_pass(2))
+    mixed_stream(case, traffic, len(case.stream) + 100)
     case.end_with_last()
     return case
 
@@ -489,8 +565,50 @@ def latency():
     assert same_columns(configs, slivers[0], next_column, step=1)
     case.extend(slivers + [next_column], idle=40)
 
+    # Six slivers held back to back in one column, then a column of shots
+    # close behind them in the next column of every pass. The first shot
+    # of that column closes the slivers, whose flush tokens then take the
+    # idle slots between the column's shots.
+    boundary = 356 + 1024 * 40
+    held = uncut_rows(configs, generator, boundary - 16, 3, 6)
+    case.add(held[0], idle=40, mark=True)
+    case.extend(held[1:], mark=True)
+    column = uncut_rows(configs, generator, boundary + 4, 20, 8)
+    for shot, gap in zip(column, (1, 0, 2, 1, 3, 0, 1, 2)):
+        case.add(shot, idle=gap, mark=True)
+
+    # The same with a sliver that opens the next column, so that its own
+    # piece is held and its flush tokens release the slivers
+    boundary = 356 + 1024 * 60
+    held = uncut_rows(configs, generator, boundary - 16, 3, 4)
+    case.add(held[0], idle=40, mark=True)
+    case.extend(held[1:], mark=True)
+    column = uncut_rows(configs, generator, boundary + 4, 3, 1) + uncut_rows(configs, generator, boundary + 8, 20, 4)
+    for shot, gap in zip(column, (1, 1, 2, 0, 1)):
+        case.add(shot, idle=gap, mark=True)
+
+    # Sliver evicted by a sliver of another dose code on its entry
+    boundary = 356 + 1024 * 80
+    first = uncut_rows(configs, generator, boundary - 16, 3, 1)[0]
+    second = Shot(boundary - 40, first.y, 3, first.height, first.dose + 1)
+    assert all_uncut(classes(configs, second)) and same_columns(configs, first, second)
+    case.add(first, idle=40, mark=True)
+    case.add(second, idle=3, mark=True)
+
     case.add(Shot(1 << 20, 1 << 20, 20, 10, 100, last=True), idle=40)
     return case
+
+
+# Shots of one width and a height of 10 at x, uncut in every pass, each on
+# its own store index in every pass and with its own dose code
+def uncut_rows(configs, generator, x, width, count):
+    shots = []
+    while len(shots) < count:
+        shot = Shot(x, generator.randrange(1 << 16, 1 << 22), width, 10, generator.randrange(1, 4096))
+        if (all_uncut(classes(configs, shot)) and not shares_entry(configs, shot, shots)
+                and shot.dose not in {other.dose for other in shots}):
+            shots.append(shot)
+    return shots
 
 
 # ----------------------------------------------------------------------------
@@ -794,9 +912,9 @@ BUILDERS = [
     sustained,
     latency,
     virus,
-    lambda: mixed_case("backpressure", seed=3, count=300),
-    lambda: mixed_case("reset_core", seed=4, count=300),
-    lambda: mixed_case("reset_axi", seed=5, count=300),
+    backpressure,
+    lambda: reset_case("reset_core", seed=4, runs=1),
+    lambda: reset_case("reset_axi", seed=5, runs=2),
     axi,
     bypass,
     merge,
