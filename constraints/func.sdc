@@ -39,6 +39,25 @@ set_output_delay {*}$outside -max 2.9 $core_scan_outputs
 set_output_delay {*}$outside -min 0.0 $core_scan_outputs
 
 # ----------------------------------------------------------------------------
+# clk pass settings into the lanes
+# ----------------------------------------------------------------------------
+
+# A pass's grid settings change only on a write that found busy clear, and
+# the first grid load that can use them comes at least three edges later
+# (specification, section 8), so the paths from them into their lane's grid
+# stage get two cycles for setup. Hold stays at the launch edge. The
+# testbench asserts the rule in every run.
+for {set pass 0} {$pass < 4} {incr pass} {
+    set_multicycle_path -setup 2 \
+        -from [get_cells "u_regs.g_pass?$pass?.sf_*_value* u_regs.g_pass?$pass?.field_*_value*"] \
+        -to [get_cells "g_lane?$pass?.u_lane.u_grid.*"]
+    # Hold of the same paths at the launch edge
+    set_multicycle_path -hold 1 \
+        -from [get_cells "u_regs.g_pass?$pass?.sf_*_value* u_regs.g_pass?$pass?.field_*_value*"] \
+        -to [get_cells "g_lane?$pass?.u_lane.u_grid.*"]
+}
+
+# ----------------------------------------------------------------------------
 # axi_aclk interfaces
 # ----------------------------------------------------------------------------
 
