@@ -59,7 +59,9 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 
 if {[corner_slack fast min] >= 0} {
     hold_note "no repair: hold met"
+    # The copy keeps the old file time, so make would run the stage again
     file copy -force $out_dir/eco.odb $out_dir/eco_hold.odb
+    file mtime $out_dir/eco_hold.odb [clock seconds]
     exit
 }
 

@@ -89,6 +89,9 @@ set_global_routing_layer_adjustment Metal5 0.00
 
 # Overflow left after ten extra passes is passed on to detailed routing and
 # counted in the report.
+# The router writes the report only when overflow is left, so an old one
+# is removed first.
+file delete $report_dir/route_congestion.rpt
 global_route -allow_congestion -congestion_iterations 10 \
     -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
@@ -243,9 +246,13 @@ set report $report_dir/route_global.txt
 set handle [open $report w]
 puts $handle "macro diodes $diodes"
 puts $handle "diodes in all [diode_count]"
-set congestion [open $report_dir/route_congestion.rpt]
-puts $handle "global route cells left overflowed [regexp -all {violation type} [read $congestion]]"
-close $congestion
+if {[file exists $report_dir/route_congestion.rpt]} {
+    set congestion [open $report_dir/route_congestion.rpt]
+    puts $handle "global route cells left overflowed [regexp -all {violation type} [read $congestion]]"
+    close $congestion
+} else {
+    puts $handle "global route cells left overflowed 0 (no congestion report written)"
+}
 close $handle
 
 write_db $out_dir/route_global.odb

@@ -42,11 +42,10 @@ set dont_use {
 
 set clock_period_ps 7270
 
-# Yosys hands this to ABC as its -D option, but flow/abc.script names no
-# {D}, so no command of the script reads it: targets of 3.5 to 5.5 ns gave
-# the same netlist byte for byte (record "Runs 27 to 30", section 4). ABC
-# maps for its least delay and recovers area up to its own critical
-# delay. The value stays as it was, so that the netlist does too.
+# ABC's delay target. flow/synth.tcl writes it into the mapping and sizing
+# commands of flow/abc.script. The mapper reaches no better than this in
+# its own delay model, so it maps for least delay and the netlist is the
+# same as without a target (record "Runs 34 to 37", section 2).
 set abc_delay_ps 4900
 
 # ----------------------------------------------------------------------------

@@ -56,7 +56,15 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell sg13g2_buf_4"
 puts $handle "set_load 6.0"
 close $handle
-abc -script flow/abc.script -liberty $stdcell_lib {*}$dont_use_args \
+# Yosys fills in {D} only in its own script, so the target is written into
+# a copy of ours
+set handle [open flow/abc.script r]
+set abc_script [string map [list "{D}" $abc_delay_ps] [read $handle]]
+close $handle
+set handle [open $out_dir/abc.script w]
+puts -nonewline $handle $abc_script
+close $handle
+abc -script $out_dir/abc.script -liberty $stdcell_lib {*}$dont_use_args \
     -constr $constraints -D $abc_delay_ps
 
 splitnets
