@@ -400,8 +400,10 @@ block is idle, that is while the status bit ``busy`` is clear. ``busy`` is
 set while any shot is in the input register, the shot buffer, the
 dispatch, a lane's input register or any later stage of a lane, or an
 output register, while any held-piece entry holds a
-piece, and from the edge on which a shot is accepted. A configuration
-write that meets ``busy`` set ends with SLVERR and has no effect. A shot
+piece, and from the edge on which a shot is accepted. ``busy`` clears on
+the second edge after the last piece leaves, since the lanes' flags are
+registered. A configuration write that meets ``busy`` set ends with
+SLVERR and has no effect. A shot
 accepted on the edge on which a write takes effect, or later, is handled
 with the new settings, and every shot in the block was accepted under the
 settings that were in force. Counters can be read and cleared at any

@@ -302,7 +302,8 @@ axi             Reset value of every register, low address bits, DECERR for
                 that keeps the block busy (SLVERR, ``busy`` set in
                 STATUS), after three back-to-back merges in pass 1 (pitch
                 2048, ``min_width`` 1000) of which the third passes
-                ``min_width``
+                ``min_width``, then the busy sweep below, one shot and
+                one configuration write at each offset from -4 to 30
 bypass          Three passes, without stalls, with short stalls on lanes 1
                 and 3, and with short stalls on lanes 0 and 2
 merge           Merge case, one pass
@@ -314,6 +315,52 @@ grid            Grid limits, one pass
 prefetch        Burst after the longest pause taken at one shot per cycle,
                 and a buffer that fills
 ==============  ==============================================================  ======================
+
+The axi run ends with a sweep of ``busy`` over one shot, with the block
+otherwise idle. For each offset d from -4 to 30 it offers one shot and one
+write of ``SF_OFFSET_X`` of pass 2, placed so that the register file
+performs the write on edge W = A + d, where A is the edge that accepts the
+shot. Each write sets the other of the values 0 and 128. The register file
+performs a write three ``clk`` edges after the edge that takes the
+transfer (Leerfish-SPL interface, section 3.1), which always lies between
+``axi_aclk`` edges, so an even offset places A between ``axi_aclk`` edges
+and an odd one on an ``axi_aclk`` edge. The shot crosses a subfield corner
+of pitch 256. Passes 0 and 3 cut it four ways, pass 2 four ways with an
+offset of 0 and two ways with 128, and pass 1 holds it until its ``last``
+flag releases it. The write, the shot and the pieces of every lane under
+each value are written by the generator to ``busy.hex`` of the axi case.
+
+The expected response follows the ``busy`` rule of section 8 of the
+specification, from the edges that the bench sees at the ports. With L the
+edge that takes the shot's last piece on any lane, the write must end with
+SLVERR when A < W <= L, and with OKAY when W <= A or W >= L + 2. The lanes
+register their busy flags, so ``busy`` falls one edge after L (Leerfish-SPL
+design review, section 5). The specification does not say how soon it
+falls, so at W = L + 1 either response is accepted. Whatever the response,
+the shot's pieces must be those of the value in force on A, which is the
+new value only when W <= A and the write ended OKAY. The register must
+then read back the value that the response gives, and the next offset's
+shot is checked against it. The run also fails when a shot and its write
+land at any other offset than the one intended, or when a shot's last
+piece comes less than 8 edges before the end of the sweep. The outcome on
+the RTL is given below. The last piece was taken on A + 15 at every
+offset, and the sweep adds about 2,100 cycles to the run.
+
+=========  ===========  ===================================================
+Offset d   Response     Effect
+=========  ===========  ===================================================
+-4 to 0    OKAY         the shot is cut with the new value
+1 to 15    SLVERR       no effect, the shot is cut with the old value
+16         SLVERR       W = L + 1, where either response is accepted
+17 to 30   OKAY         the next shot is cut with the new value
+=========  ===========  ===================================================
+
+A bench that requires OKAY at W = L + 1 fails on the RTL at offset 16, on
+the line below.
+
+.. code-block:: text
+
+   FAIL cycle 9507: busy sweep offset 16: write of 00000000 to 184 performed on edge 9480, shot accepted on edge 9464, last piece on edge 9479, ended with SLVERR, expected OKAY
 
 2.3 Figures
 -----------
@@ -411,8 +458,8 @@ is low, and an AND gate).
 
 The checks inside the design (section 2.9) are built in with
 ``+define+INSIDE_CHECKS`` on the same command line, and the twelve runs
-are then repeated with that build. All twelve runs take about 2.3 s of
-simulation together. The drain case can also be run alone with
+are then repeated with that build. All twelve runs take about 2.3 to
+3.8 s of simulation together. The drain case can also be run alone with
 ``+test=drain``, which is not one of the twelve.
 
 2.5 Failure on bad vectors
@@ -481,13 +528,12 @@ The bench sees only the ports, so the following are not checked directly.
 - The edge on which the register file takes a counter read or a clear is
   not visible, so those values are checked between the counts seen before
   the transfer and after its response.
-- ``busy`` is not observed edge by edge. Configuration writes that must be
-  refused are made just after a shot is accepted, while the shot is
-  certainly in the block. The settings assertion of section 2.9 watches
-  the effect of a write that ``busy`` should have refused, but only in the
-  build with ``INSIDE_CHECKS``.
-- The checks of section 2.9 are not part of sign-off's twelve runs, as
-  explained there.
+- ``busy`` is observed only through the responses of the write sweep of
+  the ``axi`` run (section 2.2), one shot at a time in an idle block. A gap
+  in ``busy`` while several shots are in flight is not looked for.
+- The bench's own versions of the checks of section 2.9 are not part of
+  sign-off's twelve runs, as explained there. The settings assertion of
+  the grid stage is.
 - A shot whose own pieces are all held has no latency. Counted with the
   pieces that it releases it would take 15 to 17 cycles (section 2.3).
 - The AXI windows of section 2.1 are the spans in which the slave must not
@@ -637,16 +683,45 @@ Fault in the take rule                     First failure
 offer ignores the taken flags              ``spl_dispatch: lane 1 took a shot that it had taken``
 lane takes without an offer                ``spl_dispatch: lane 0 took a shot that was not offered``
 lane ignores a full input register         ``spl_lane 2: shot taken over a full input register``
-busy without the delayed broadcast flag    bench passes; a probe of busy against the shots in the block
-                                           finds 69 cycles without busy in the latency run
-busy without the lane input register       as above, 69 cycles
+busy without the delayed broadcast flag    axi: busy sweep offset 3 ended with OKAY, expected SLVERR
+busy without the lane input register       axi: busy sweep offset 4 ended with OKAY, expected SLVERR
 =========================================  ================================================================
 
-The two faults of ``busy`` are a miss of the bench: a gap of one cycle in
-``busy`` lets a configuration write through only if the write falls in
-that cycle, and no run places one there. The settings assertion then
-fails, as the mutant of section 2.9 shows. A lane that takes only into an
-empty input register loaded 500 shots in 1,000 cycles in the design
-review's own simulation (Leerfish-SPL design review, section 5). The
-twelve runs were not run on that copy.
+The two faults of ``busy`` are caught by the busy sweep of the axi run
+(section 2.2), and by no other run. Each leaves ``busy`` clear for one
+cycle while the shot is in a lane. Without the delayed broadcast flag
+(``broadcast_held`` held at 0 in the dispatch) that is the cycle before
+A + 3, in which the shot has just left the broadcast register for the lane
+input registers. Without the lane input register in the lane's registered
+busy it is the cycle before A + 4, in which the shot is in the grid
+register. A write performed on that edge ended with OKAY and took effect
+with the shot in the block. The shot was still cut with the old value,
+because its grid register had loaded it on W or one edge before, so its
+pieces were right and neither the assertion ``settings_settled`` nor the
+settings check of the inside build (section 2.9) failed. Only the response
+shows these faults. Each copy was run through the twelve runs, with and
+without ``INSIDE_CHECKS``, and only the axi run failed, on the lines below.
+
+.. code-block:: text
+
+   FAIL cycle 8792: busy sweep offset 3: write of 00000000 to 184 performed on edge 8756, shot accepted on edge 8753, last piece on edge 8768, ended with OKAY, expected SLVERR
+   FAIL cycle 8847: busy sweep offset 4: write of 00000000 to 184 performed on edge 8812, shot accepted on edge 8808, last piece on edge 8823, ended with OKAY, expected SLVERR
+
+The other checks of the sweep were each seen to fail once on the RTL, with
+the changes below made to scratch copies of the vectors or the bench.
+
+=======================================  ====================================================================
+Change                                   First failure
+=======================================  ====================================================================
+``busy.hex``, lane 2 under the value     busy sweep offset -4: lane 2 piece 0 in order differs
+128, first piece, bit 40
+write taken two ``clk`` edges after the  busy sweep offset -4: write performed on edge 8336 and shot accepted
+offer instead of four                    on edge 8338, -2 apart
+sweep ending at offset 20                busy sweep ends 20 edges after acceptance, less than 8 past the last
+                                         piece
+=======================================  ====================================================================
+
+A lane that takes only into an empty input register loaded 500 shots in
+1,000 cycles in the design review's own simulation (Leerfish-SPL design
+review, section 5). The twelve runs were not run on that copy.
 

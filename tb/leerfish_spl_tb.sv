@@ -507,6 +507,12 @@ module leerfish_spl_tb;
   int   drain_end_edge;
   int   drain_cycles;
 
+  // Busy sweep, one shot at a time
+  logic         sweep_active;
+  int           sweep_accept_edge;
+  int           sweep_last_edge;
+  logic [103:0] sweep_received [LANES][$];
+
   // Totals since time zero, for counter bounds
   int   shots_total;
   int   pieces_total [LANES];
@@ -620,6 +626,11 @@ module leerfish_spl_tb;
     int shot;
     pieces_total[lane]++;
     if (piece[103]) releases_total[lane]++;
+
+    if (sweep_active) begin
+      sweep_piece(lane, piece, clk_edges + 1);
+      return;
+    end
 
     if (!pass_active) begin
       fail($sformatf("lane %0d: piece sent with no stream running: %s", lane, piece_text(piece)));
@@ -904,6 +915,7 @@ module leerfish_spl_tb;
     shot_taken = shot_valid === 1'b1 && shot_ready === 1'b1;
     if (core_started && shot_taken) begin
       shots_total++;
+      if (sweep_active) sweep_accept_edge = edge_number;
       if (pass_active && !pass_cut) begin
         if (pass_accepted < shot_count) accept_edge[pass_accepted] = edge_number;
         pass_accepted++;
@@ -1654,6 +1666,213 @@ module leerfish_spl_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Busy sweep
+  // --------------------------------------------------------------------------
+
+  // Offsets are the perform edge of the write minus the acceptance edge of
+  // the shot. An idle slave takes a write two axi_aclk edges after it is
+  // offered, and the register file performs it on the third clk edge that
+  // samples the request, so the perform edge always lies between axi_aclk
+  // edges and an odd offset puts the acceptance on an axi_aclk edge.
+  localparam int SWEEP_FIRST   = -4;
+  localparam int SWEEP_LAST    = 30;
+  localparam int SWEEP_MARGIN  = 8;
+  localparam int SWEEP_SETTLE  = 24;
+  localparam int SWEEP_TIMEOUT = 200;
+  localparam int WRITE_TAKE    = 4;
+  localparam int WRITE_PERFORM = 3;
+  localparam int BUSY_TAIL     = 1;
+  localparam int BUSY_WORDS    = 64;
+
+  logic [127:0] busy_word [BUSY_WORDS];
+  logic [11:0]  sweep_address;
+  logic [31:0]  sweep_value [2];
+  logic [95:0]  sweep_shot;
+  logic [103:0] sweep_pieces [2][LANES][$];
+
+  task automatic load_busy_sweep();
+    int count;
+    for (int i = 0; i < BUSY_WORDS; i++) busy_word[i] = '1;
+    $readmemh(vector_path("busy.hex"), busy_word);
+    sweep_address  = busy_word[0][75:64];
+    sweep_value[0] = busy_word[0][31:0];
+    sweep_value[1] = busy_word[0][63:32];
+    sweep_shot     = busy_word[1][95:0];
+    for (int setting = 0; setting < 2; setting++)
+      for (int lane = 0; lane < LANES; lane++) sweep_pieces[setting][lane].delete();
+    count = 2;
+    while (count < BUSY_WORDS && busy_word[count] !== '1) begin
+      sweep_pieces[busy_word[count][112]][busy_word[count][117:116]].push_back(busy_word[count][103:0]);
+      count++;
+    end
+    if (count == BUSY_WORDS || count == 2) fatal("busy.hex is empty or has no end marker");
+    if (configured(sweep_address) !== sweep_value[0])
+      fatal($sformatf("busy.hex starts from %08h at %03h, but the case configures %08h", sweep_value[0],
+                      sweep_address, configured(sweep_address)));
+  endtask
+
+  function automatic void sweep_piece(int lane, logic [103:0] piece, int edge_number);
+    sweep_received[lane].push_back(piece);
+    sweep_last_edge = edge_number;
+  endfunction
+
+  function automatic int sweep_count(int setting);
+    int count;
+    count = 0;
+    for (int lane = 0; lane < LANES; lane++) count += sweep_pieces[setting][lane].size();
+    return count;
+  endfunction
+
+  function automatic int sweep_arrived();
+    int count;
+    count = 0;
+    for (int lane = 0; lane < LANES; lane++) count += sweep_received[lane].size();
+    return count;
+  endfunction
+
+  // Pieces without released in order, released pieces as a set
+  function automatic void sweep_compare(int setting, string what);
+    logic [103:0] ordered [$];
+    logic [103:0] released [$];
+    int           next;
+    int           found;
+    for (int lane = 0; lane < LANES; lane++) begin
+      ordered.delete();
+      released.delete();
+      foreach (sweep_pieces[setting][lane][i]) begin
+        if (sweep_pieces[setting][lane][i][103]) released.push_back(sweep_pieces[setting][lane][i]);
+        else ordered.push_back(sweep_pieces[setting][lane][i]);
+      end
+      next = 0;
+      foreach (sweep_received[lane][i]) begin
+        if (sweep_received[lane][i][103]) begin
+          found = -1;
+          foreach (released[j]) if (found < 0 && released[j] === sweep_received[lane][i]) found = j;
+          if (found < 0) fail($sformatf("%s: lane %0d released piece not expected: %s", what, lane,
+                                        piece_text(sweep_received[lane][i])));
+          else released.delete(found);
+        end else if (next >= ordered.size()) begin
+          fail($sformatf("%s: lane %0d piece beyond the %0d expected in order: %s", what, lane, ordered.size(),
+                         piece_text(sweep_received[lane][i])));
+        end else begin
+          if (sweep_received[lane][i] !== ordered[next])
+            fail($sformatf("%s: lane %0d piece %0d in order: expected %s, got %s", what, lane, next,
+                           piece_text(ordered[next]), piece_text(sweep_received[lane][i])));
+          next++;
+        end
+      end
+      if (next < ordered.size())
+        fail($sformatf("%s: lane %0d: %0d of %0d pieces in order never sent, first missing %s", what, lane,
+                       ordered.size() - next, ordered.size(), piece_text(ordered[next])));
+      if (released.size() > 0)
+        fail($sformatf("%s: lane %0d: %0d released pieces never sent, one of them %s", what, lane, released.size(),
+                       piece_text(released[0])));
+    end
+  endfunction
+
+  // One shot and one write of the other value, offset edges apart. The
+  // write meets busy when it is performed after the edge that accepts the
+  // shot and no later than the edge that takes its last piece. The shot is
+  // cut with the value in force on the edge that accepts it, and a write
+  // that ends OKAY holds for every later shot.
+  //
+  // The lanes register their busy flags, so busy falls one edge after the
+  // last piece is taken. A write performed in the BUSY_TAIL edges after it
+  // may end either way, and only its effect is checked.
+  task automatic sweep_offset(input int offset, inout int setting, inout int reach);
+    int          write_after;
+    int          shot_after;
+    int          perform_edge;
+    int          response;
+    int          expected;
+    int          shot_setting;
+    int          waited;
+    string       what;
+    string       phase;
+    string       note;
+
+    write_after = 0;
+    while (write_after + WRITE_TAKE + WRITE_PERFORM - offset < 1) write_after += 2;
+    shot_after = write_after + WRITE_TAKE + WRITE_PERFORM - offset;
+
+    for (int lane = 0; lane < LANES; lane++) sweep_received[lane].delete();
+    sweep_accept_edge = -1;
+    sweep_last_edge   = -1;
+    tick_axi();
+    fork
+      begin
+        repeat (write_after / 2) tick_axi();
+        axi_write_now(sweep_address, sweep_value[1 - setting], 4'hF, 0, response);
+      end
+      begin
+        repeat (shot_after - 1) tick_clk();
+        shot_data  = sweep_shot;
+        shot_valid = 1'b1;
+        waited     = 0;
+        do begin
+          tick_clk();
+          waited++;
+          if (waited > SHOT_TIMEOUT) fatal("busy sweep: shot not accepted");
+        end while (!shot_taken);
+        shot_valid = 1'b0;
+      end
+    join
+
+    // Pieces of the shot under either value
+    perform_edge = write_taken_edge + WRITE_PERFORM;
+    waited = 0;
+    while (sweep_arrived() < sweep_count(0) && sweep_arrived() < sweep_count(1) && waited < SWEEP_TIMEOUT) begin
+      tick_clk();
+      waited++;
+    end
+    repeat (SWEEP_SETTLE) tick_clk();
+
+    what = $sformatf("busy sweep offset %0d", offset);
+    if (perform_edge - sweep_accept_edge != offset)
+      fail($sformatf("%s: write performed on edge %0d and shot accepted on edge %0d, %0d apart", what,
+                     perform_edge, sweep_accept_edge, perform_edge - sweep_accept_edge));
+    expected = OKAY;
+    if (perform_edge > sweep_accept_edge && perform_edge <= sweep_last_edge) expected = SLVERR;
+    if (perform_edge > sweep_last_edge && perform_edge <= sweep_last_edge + BUSY_TAIL) expected = response;
+    if (response != expected)
+      fail($sformatf("%s: write of %08h to %03h performed on edge %0d, shot accepted on edge %0d, last piece on edge %0d, ended with %s, expected %s",
+                     what, sweep_value[1 - setting], sweep_address, perform_edge, sweep_accept_edge,
+                     sweep_last_edge, response_name(response), response_name(expected)));
+    phase = sweep_accept_edge % 2 == 1 ? "on an axi_aclk edge" : "between axi_aclk edges";
+    note  = perform_edge > sweep_last_edge && perform_edge <= sweep_last_edge + BUSY_TAIL ? ", either allowed" : "";
+    $display("%s: shot accepted on edge %0d %s, write performed on edge %0d, last piece on edge %0d, %s%s", what,
+             sweep_accept_edge, phase, perform_edge, sweep_last_edge, response_name(response), note);
+
+    shot_setting = setting;
+    if (response == OKAY) begin
+      if (perform_edge <= sweep_accept_edge) shot_setting = 1 - setting;
+      setting = 1 - setting;
+    end
+    sweep_compare(shot_setting, what);
+    read_check(sweep_address, sweep_value[setting], OKAY, what);
+    if (sweep_last_edge - sweep_accept_edge > reach) reach = sweep_last_edge - sweep_accept_edge;
+  endtask
+
+  task automatic busy_sweep();
+    int setting;
+    int reach;
+    load_busy_sweep();
+    if (cycle_limit < clk_edges + 400 * (SWEEP_LAST - SWEEP_FIRST + 1))
+      cycle_limit = clk_edges + 400 * (SWEEP_LAST - SWEEP_FIRST + 1);
+    setting      = 0;
+    reach        = 0;
+    sweep_active = 1'b1;
+    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) sweep_offset(offset, setting, reach);
+    sweep_active = 1'b0;
+    $display("busy sweep: offsets %0d to %0d, last piece at most %0d edges after the shot was accepted",
+             SWEEP_FIRST, SWEEP_LAST, reach);
+    if (reach + SWEEP_MARGIN > SWEEP_LAST)
+      fail($sformatf("busy sweep ends %0d edges after acceptance, less than %0d past the last piece", SWEEP_LAST,
+                     SWEEP_MARGIN));
+    if (setting != 0) write_check(sweep_address, sweep_value[0], 4'hF, OKAY, "restore after the busy sweep");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Runs
   // --------------------------------------------------------------------------
 
@@ -2185,6 +2404,9 @@ module leerfish_spl_tb;
     write_check(COUNTER_CLEAR, 32'h1, 4'hF, OKAY, "COUNTER_CLEAR while idle");
     for (int word = 0; word < 1 + 5 * LANES; word++)
       read_check(counter_address(word), 32'h0, OKAY, "counter after a clear while idle");
+
+    // One shot and a configuration write at every offset, the block idle
+    busy_sweep();
   endtask
 
   task automatic run_bypass();
@@ -2336,6 +2558,9 @@ module leerfish_spl_tb;
     bound_slack         = NEVER;
     dispatch_base       = NEVER;
     pchk_toggle         = 1'b0;
+    sweep_active        = 1'b0;
+    sweep_accept_edge   = -1;
+    sweep_last_edge     = -1;
     cycle_limit         = 400000;
     for (int lane = 0; lane < LANES; lane++) begin
       pieces_total[lane]   = 0;
