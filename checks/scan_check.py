@@ -128,7 +128,9 @@ def trace_chains(structure, failures):
                 on_chain.add(flop)
                 net = structure.net(flop, "Q")
                 continue
-            ended = ports == ["scan_out[%d]" % index]
+            # The last flop can be a port register whose Q also drives its
+            # functional output
+            ended = "scan_out[%d]" % index in ports
             break
         if not ended:
             failures.append("chain %d is broken: it does not reach scan_out[%d] after %d flops" % (

@@ -60,7 +60,10 @@ global-route stage, and sign-off's extraction after detailed routing
 and at sign-off. Run 29's stages up to detailed routing equal run 26's
 to the byte, and so do run 32's. T3 and T4 are trials of the repair
 stage on run 26's routed block, T3 of commit 237a62b and T4 with the
-setup-driven clock skew step. Runs 14 to 18
+setup-driven clock skew step. Run 34 is the placement of commit
+c6e9883, runs 35 and 36 its synthesis variants, and run 37's stage
+inputs equal those of commit ea92baf (its placement rows give the slow
+corner only). Runs 14 to 18
 estimated with the platform's layer RC, which read sign-off's worst
 paths 1.27 ns optimistic on run 18; run 19 estimates with the values
 fitted to sign-off's extraction. Overflow is that of the global route,
@@ -131,6 +134,15 @@ T4         repair stage         -0.83     -8.2       0.00        26        0    
 32         detailed route       -0.95     -37.5      -0.05       26        0      ..         ..           ..           Runs 32 and 33
 32         repair stage         -0.83     -8.2       0.00        26        0      ..         ..           ..           Runs 32 and 33
 32         sign-off 10          -0.83     -8.6       0.004       26        0      1.83       53.22%       1.55, 1.48   Runs 32 and 33
+34         placement            -0.09     -0.09      -0.60       ..        ..     1.52       48.13%       ..           Runs 34 to 37
+35         synthesis, stopped   ..        ..         ..          ..        ..     ..         ..           ..           Runs 34 to 37
+36         placement            -0.54     -0.85      ..          ..        ..     1.53       48.36%       ..           Runs 34 to 37
+37         placement            -0.23     -2.92      -0.42       ..        ..     1.54       48.55%       ..           Runs 34 to 37
+37         clock trees          -0.09     -0.60      0.09        ..        ..     ..         ..           ..           Runs 34 to 37
+37         global route         -0.38     -12.2      -0.08       0         ..     ..         ..           ..           Runs 34 to 37
+37         detailed route       -0.45     -19.6      -0.12       0         0      ..         ..           ..           Runs 34 to 37
+37         repair stage         -0.19     -1.6       0.04        0         0      ..         ..           ..           Runs 34 to 37
+37         sign-off 11          -0.19     -1.6       0.037       0         0      1.86       53.73%       1.56, 1.50   Runs 34 to 37
 =========  ===================  ========  =========  ==========  ========  =====  =========  ===========  ===========  ========================
 
 3 Records
@@ -173,10 +185,13 @@ Runs 32 and 33: the two-input boundary sum and            failing paths by clock
 setup-driven clock skew                                   clock-pin buffers and buffers out by slack, sign-off 10
 Run 32 hand-off views against the block's timing          Liberty models against flat timing per port group and
                                                           corner with and without derates, LEF against the floorplan
+Runs 34 to 37: lane input registers, settings paths and   lane input registers and two-cycle settings paths placed,
+the ABC target                                            ABC target and prefix adders, run 37 to sign-off 11,
+                                                          estimates against the routed block
 ========================================================  =========================================================
 
 The picture of the placed cells and macros (``place.png``, run 17) is
 made by ``make picture``, that of the final database without fill
-(``final.png``, run 32) by ``make picture-final``, and the IR map
-(``ir_map.png``, run 32, sign-off 10) by ``make ir-map``; ``ir_map_run18.png`` is the
+(``final.png``, run 37) by ``make picture-final``, and the IR map
+(``ir_map.png``, run 37, sign-off 11) by ``make ir-map``; ``ir_map_run18.png`` is the
 same generator's map of run 18, sign-off 2, which the grid record reads.
