@@ -210,6 +210,6 @@ gate copies' groups within a span (the slew fault), balance the gated
 and plain branches on the routed clock (the register skew, which the
 tree stage cannot see with its estimates), and keep the macro branch's
 lead at both corners. The utilization band is missed by 0.05 points
-with the lane input registers in, and the timing fix stays in. No run
-of this session was one uninterrupted ``make signoff`` from a clean
+with the lane input registers in, and the timing fix stays in. None
+of runs 34 to 37 was one uninterrupted ``make signoff`` from a clean
 checkout of the final commit, and ``runs/signoff.csv`` is not recorded.
