@@ -103,7 +103,7 @@ views: $(FLOW)/final.gds
 # after the clock check failed), and the target fails if any failed.
 signoff: back-end
 	status=0; \
-	signoff run signoff/leerfish_spl.toml -j 8 --out build/signoff || status=1; \
+	signoff run signoff/leerfish_spl.toml -j 8 --record --out build/signoff || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks-self-test || status=1; \

@@ -23,7 +23,16 @@ set spef ""
 if {[info exists ::env(SPEF)]} {
     set spef $::env(SPEF)
 }
-foreach path [list $database $spef] {
+# The routed repair stage's lists (one file for each pass, separated by
+# spaces) of registers that the setup-driven skew step moved on purpose (lines "  delayed register NAME for ENDPOINT" and
+# "  early register NAME for ENDPOINT"). Those registers are listed with
+# their offsets and judged apart from the skew target; without the list
+# every register counts.
+set skew_list ""
+if {[info exists ::env(SKEW_LIST)]} {
+    set skew_list $::env(SKEW_LIST)
+}
+foreach path [list $database $spef {*}$skew_list] {
     if {$path ne "" && ![file exists $path]} {
         puts "FAIL $path does not exist"
         exit 1
@@ -62,6 +71,24 @@ if {$spef ne ""} {
     set parasitics "estimated from placement"
 }
 puts "database $database, slow corner, parasitics $parasitics, no derate"
+
+# Registers moved on purpose, as a dict of register name to
+# {side endpoint}
+set skewed [dict create]
+if {[llength $skew_list]} {
+    foreach list_file $skew_list {
+        set handle [open $list_file]
+        foreach line [split [read $handle] "\n"] {
+            if {[regexp {^  (delayed|early) register (\S+) for (\S+)$} $line -> side name endpoint]} {
+                dict set skewed $name [list $side $endpoint]
+            }
+        }
+        close $handle
+    }
+    puts "registers moved on purpose, from [join $skew_list {, }]: [dict size $skewed]"
+} else {
+    puts "no list of registers moved on purpose given: every register counts"
+}
 
 set failures {}
 set block [ord::get_db_block]
@@ -228,9 +255,40 @@ foreach clock $clocks {
         if {![llength $pins]} {
             continue
         }
+        # Registers on the list are reported apart. A delayed register
+        # must have a pad (skewpad_*) at its clock pin.
+        set moved {}
+        if {$group eq "registers"} {
+            set kept {}
+            foreach pin $pins {
+                set name [get_full_name [get_cells -of_objects $pin]]
+                if {[dict exists $skewed $name]} {
+                    lappend moved [list $pin $name {*}[dict get $skewed $name]]
+                } else {
+                    lappend kept $pin
+                }
+            }
+            set pins $kept
+        }
         lassign [spread [arrivals $pins]] minimum median maximum
         set skew [expr {$maximum - $minimum}]
         puts [format "%-22s %6d %8.3f %8.3f %8.3f %8.3f" "$clock $group" [llength $pins] $minimum $median $maximum $skew]
+        foreach entry $moved {
+            lassign $entry pin name side endpoint
+            set offset [expr {[get_property $pin arrival_max_rise] - $median}]
+            if {$side eq "delayed"} {
+                set padded 0
+                foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+                    if {[$iterm isOutputSignal] && [string match skewpad_* [[$iterm getInst] getName]]} {
+                        set padded 1
+                    }
+                }
+                if {!$padded} {
+                    lappend failures "$name is listed as delayed on purpose but has no pad at its clock pin"
+                }
+            }
+            puts [format "  %-7s %+.3f ns  %s, for %s" $side $offset $name $endpoint]
+        }
         if {$group eq "registers"} {
             if {$clock eq "clk"} {
                 set median_clk $median

@@ -482,20 +482,25 @@ proc report_hold_buffers {file prefix} {
 # ----------------------------------------------------------------------------
 
 # Splits terminals into groups of at most size by halving along the longer
-# side of their bounding box.
-proc split_by_place {entries size} {
-    if {[llength $entries] <= $size} {
+# side of their bounding box. A group whose box is longer than span (in
+# database units, 0 for no bound) on either side is halved too, however few
+# terminals it holds.
+proc split_by_place {entries size {span 0}} {
+    if {[llength $entries] <= 1} {
         return [list $entries]
     }
     set xs [lmap entry $entries {lindex $entry 1}]
     set ys [lmap entry $entries {lindex $entry 2}]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $entries] <= $size && ($span <= 0 || max($width, $height) <= $span)} {
+        return [list $entries]
+    }
     set index [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $index $entries]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
-                   [split_by_place [lrange $sorted $half end] $size]]
+    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+                   [split_by_place [lrange $sorted $half end] $size $span]]
 }
 
 # Region of a point: the west column, or the band between two macro rows
@@ -531,7 +536,7 @@ proc find_macro_bands {} {
 # gate, so that no gate sits far above its registers in the tree. A group
 # never spans a macro row, since a clock wire across one is routed round
 # through a channel or the west column.
-proc clone_clock_gates {clock size} {
+proc clone_clock_gates {clock size span} {
     set block [ord::get_db_block]
     find_macro_bands
     set clones 0
@@ -559,7 +564,7 @@ proc clone_clock_gates {clock size} {
         }
         set groups {}
         dict for {band entries} $bands {
-            set groups [concat $groups [split_by_place $entries $size]]
+            set groups [concat $groups [split_by_place $entries $size $span]]
         }
         foreach group $groups {
             set x [expr {round([mean [lmap entry $group {lindex $entry 1}]])}]

@@ -221,6 +221,7 @@ proc cells_below {pin} {
 proc skew_removals {ends report} {
     set chosen {}
     set judged {}
+    set added {}
     foreach end $ends {
         lassign $end pin slack start
         if {![is_leaf_pin $start]} {
@@ -254,7 +255,7 @@ proc skew_removals {ends report} {
                     break
                 }
             }
-            if {$fits && [llength $cells]} {
+            if {$fits && [llength $cells] && [merge_fits $pad added]} {
                 lappend chosen $name
                 foreach cell $cells {
                     foreach above [clock_path_pads $cell] {
@@ -263,6 +264,12 @@ proc skew_removals {ends report} {
                 }
                 skew_note $report [format "  take out %s (%.3f ns late, %.3f ns early): %d registers below, for %s at %.3f ns" \
                     $name $late $early [llength $cells] [get_full_name $pin] $slack]
+                # The project's clock check lists these registers apart
+                foreach cell $cells {
+                    if {![is_clock_gate $cell]} {
+                        skew_note $report "  early register [get_full_name $cell] for [get_full_name $pin]"
+                    }
+                }
                 break
             }
         }
@@ -306,6 +313,7 @@ proc skew_pads {ends report} {
         incr count $pads
         skew_note $report [format "  %s: setup %.3f ns, out %.3f ns, hold %.3f ns; %d pads" \
             $name $setup $out_setup $hold $pads]
+        skew_note $report "  delayed register $name for [get_full_name $pin]"
     }
     return $count
 }

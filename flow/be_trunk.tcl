@@ -31,14 +31,16 @@ proc trunk_split_net {clock} {
     }
 }
 
-# Delay buffers of the builder's balancing in the chain that starts at a
-# load pin, in order, as {name delay}
+# Balancing buffers in the chain that starts at a load pin, in order, as
+# {name delay}: the builder's delay buffers and the tree stage's pads. On
+# run 37 the later branch's chain began with a pad (clkpad_*), which ended
+# the chain before its first buffer, and none of its 0.42 ns was taken out.
 proc trunk_chain {pin} {
     set chain {}
     while {1} {
         set cell [get_cells -of_objects $pin]
         set name [get_full_name $cell]
-        if {![string match delaybuf_* $name] || ![is_buffer_cell $pin]} {
+        if {!([string match delaybuf_* $name] || [string match clkpad_* $name]) || ![is_buffer_cell $pin]} {
             return $chain
         }
         set output [get_pins -of_objects $cell -filter "direction == output"]
@@ -134,6 +136,7 @@ proc late_pads {target tolerance} {
     }
     set names {}
     set judged {}
+    set added {}
     foreach candidate [lsort -real -decreasing -index 1 $candidates] {
         lassign $candidate name latest registers
         if {[llength [lmap register $registers {expr {[dict exists $judged $register] ? $register : [continue]}}]]} {
@@ -141,6 +144,9 @@ proc late_pads {target tolerance} {
         }
         foreach register $registers {
             dict set judged $register 1
+        }
+        if {![merge_fits [get_cells $name] added]} {
+            continue
         }
         lappend names $name
     }
@@ -182,6 +188,56 @@ proc crosses_macro_row {inst} {
     return 0
 }
 
+# Loads that the net driving a buffer would have with the buffer taken
+# out, and that net's name, as {fanout net}. Taking out balancing buffers
+# joined run 37's clknet_5_24_0_clk to 10 loads against the Liberty fanout
+# limit of 8, which the project's clock check holds every clock net to.
+set ::clock_fanout_limit 8
+proc merged_fanout {inst} {
+    set db_inst [sta::sta_to_db_inst $inst]
+    set input [[$db_inst findITerm A] getNet]
+    set output [[$db_inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL"} {
+        return [list 1000000 ""]
+    }
+    set loads -1
+    foreach net [list $input $output] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                incr loads
+            }
+        }
+    }
+    # The buffer's own input pin is not a load once it is taken out
+    return [list $loads [$input getName]]
+}
+
+# Whether a buffer can be taken out without its driving net going over the
+# fanout limit, counting what earlier choices of the same round added to
+# that net (a dict of net name to added loads, in the caller's variable)
+proc merge_fits {inst added_name} {
+    upvar $added_name added
+    lassign [merged_fanout $inst] loads net
+    set before [expr {[dict exists $added $net] ? [dict get $added $net] : 0}]
+    if {$loads + $before > $::clock_fanout_limit} {
+        return 0
+    }
+    set db_inst [sta::sta_to_db_inst $inst]
+    set grown 0
+    foreach iterm [[[$db_inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr grown
+        }
+    }
+    dict set added $net [expr {$before + $grown - 1}]
+    return 1
+}
+
 # Balancing buffers that only macro clock pins lie below, all of them late
 # against the macro target and within its tolerance without the buffer
 proc late_macro_pads {target tolerance} {
@@ -189,7 +245,8 @@ proc late_macro_pads {target tolerance} {
     foreach inst [get_cells -quiet {clkpad_* delaybuf_*}] {
         set name [get_full_name $inst]
         set input [get_pins $name/A]
-        if {[llength [registers_below $input]] || [crosses_macro_row $inst]} {
+        set added {}
+        if {[llength [registers_below $input]] || [crosses_macro_row $inst] || ![merge_fits $inst added]} {
             continue
         }
         set macros [macros_below $input]

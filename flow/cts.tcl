@@ -47,11 +47,15 @@ puts "macro clock pins detached: $macro_pin_count"
 # cycle. Each group of 16 nearby registers gets its own copy of its gate,
 # legalized before the tree is built. Groups are formed within one band,
 # because the copy of a group that spans a macro row lands over the macros
-# and is legalized far from its registers.
+# and is legalized far from its registers. A group is also kept within
+# 200 um: on run 37 one copy of a lane input register gate had 15
+# registers over 1.6 mm of its band, and its leaf net's clock-pin slew
+# read 200.6 ps at sign-off's typical corner against 150.
 set gate_group 16
+set gate_span [ord::microns_to_dbu 200]
 set clones 0
 foreach clock $clocks {
-    incr clones [clone_clock_gates $clock $gate_group]
+    incr clones [clone_clock_gates $clock $gate_group $gate_span]
 }
 puts "clock gate copies: $clones"
 detailed_placement
@@ -59,13 +63,19 @@ detailed_placement
 # The Liberty fanout limit of 8 binds the leaves, so the clustering size and
 # the root's buffer distance are given as flags. Dummy loads are left out
 # because the builder finds no master for them with two corners loaded.
+# A buffer every 100 um put runs of five buffers on one branch, and the
+# registers' median insertion delay read 4.05 ns at the slow corner, which
+# the 5% derates charge twice on every path whose branches part near the
+# root. With 300 um it reads 3.30 ns, and the worst slack after global
+# route was -0.19 ns against -0.38 ns (record "Runs 38 to 43"). With 500 um
+# the macro branch found no tree net early enough for its lead.
 set cts_flags {
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     -root_buf sg13g2_buf_16
     -sink_clustering_enable
     -sink_clustering_size 8
     -sink_clustering_max_diameter 60
-    -distance_between_buffers 100
+    -distance_between_buffers 300
     -repair_clock_nets
     -apply_ndr none
     -dont_use_dummy_load

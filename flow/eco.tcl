@@ -17,14 +17,26 @@ source flow/be_route.tcl
 source flow/be_eco.tcl
 source flow/be_trunk.tcl
 source flow/be_skew.tcl
+
+# Two passes. The first reads the routed block and writes eco.odb; the
+# second (ECO_PASS=2) reads eco.odb with its extraction and writes
+# eco2.odb. On run 39 the first pass met setup on its estimates for the
+# changed nets and read -0.11 ns once those nets were routed and extracted;
+# the second pass repairs what that left, with far fewer changes.
+set eco_from route
+set eco_to   eco
+if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "2"} {
+    set eco_from eco
+    set eco_to   eco2
+}
 thread_setup
-load_corners route
+load_corners $eco_from
 set ::clock_tree_built 1
 set_rc
 set_routing_layers -signal $min_route-$max_route
 set_dont_use $dont_use
 
-set eco_report $report_dir/eco_stages.txt
+set eco_report $report_dir/${eco_to}_stages.txt
 file delete $eco_report
 proc eco_note {text} {
     set handle [open $::eco_report a]
@@ -41,8 +53,8 @@ proc eco_note {text} {
 # reference pin of the port budgets from the clock arrivals at the time
 # they are read (runs 25 and earlier read them without any wire).
 estimate_parasitics -placement
-read_spef -corner slow $out_dir/route_slow.spef
-read_spef -corner fast $out_dir/route_fast.spef
+read_spef -corner slow $out_dir/${eco_from}_slow.spef
+read_spef -corner fast $out_dir/${eco_from}_fast.spef
 read_constraints func
 report_eco $eco_report "routed, extracted"
 
@@ -62,9 +74,9 @@ if {$needed && [info exists ::env(ECO)] && $::env(ECO) eq "0"} {
     set needed 0
 }
 if {!$needed} {
-    file copy -force $out_dir/route.odb $out_dir/eco.odb
+    file copy -force $out_dir/$eco_from.odb $out_dir/$eco_to.odb
     foreach corner {slow fast} {
-        file copy -force $out_dir/route_$corner.spef $out_dir/eco_$corner.spef
+        file copy -force $out_dir/${eco_from}_$corner.spef $out_dir/${eco_to}_$corner.spef
     }
     exit
 }
@@ -103,7 +115,7 @@ foreach inst [$block getInsts] {
 # are measured (flow/be_trunk.tcl). Their merged nets are estimated like
 # any other changed net, and routed again.
 set macro_offset 0.5
-set clock_report $report_dir/eco_clock.txt
+set clock_report $report_dir/${eco_to}_clock.txt
 file delete $clock_report
 set taken [rebalance_routed clk 0.1 $macro_offset $clock_report]
 
@@ -111,7 +123,7 @@ set taken [rebalance_routed clk 0.1 $macro_offset $clock_report]
 # the launch registers of failing endpoints, where every register below
 # has the buffer's delay to spare. Hold is read with the scan enable free,
 # so that the scan paths of the shift mode count.
-set skew_report $report_dir/eco_skew.txt
+set skew_report $report_dir/${eco_to}_skew.txt
 file delete $skew_report
 unset_case_analysis [get_ports scan_en]
 set skew_ends [failing_register_ends 1000]
@@ -128,7 +140,7 @@ set balanced_nets [unroute_changed_nets $signatures]
 eco_note "clock balance: $taken balancing buffers taken out, [llength $balanced_nets] nets to route again"
 report_eco $eco_report "after the clock balance"
 
-set routed_antenna_pins [antenna_pins $report_dir/eco_antennas_routed.txt]
+set routed_antenna_pins [antenna_pins $report_dir/${eco_to}_antennas_routed.txt]
 snapshot_cells
 global_route -start_incremental
 foreach net $balanced_nets {
@@ -168,8 +180,11 @@ report_eco $eco_report "after repair_design"
 lassign [electrical_faults] slew_faults cap_faults
 eco_note "  slew faults $slew_faults, capacitance faults $cap_faults"
 
+# A margin of 0.1 ns, since the changed nets read worse once routed: on
+# run 39 the pass met setup on its estimates and read -0.14 ns routed
+# without the margin, -0.11 ns with it.
 if {[catch {repair_timing -setup -repair_tns 100 -max_iterations 300 -skip_buffering \
-        -skip_buffer_removal -skip_gate_cloning} message]} {
+        -skip_buffer_removal -skip_gate_cloning -setup_margin 0.1} message]} {
     eco_note "repair_timing -setup stopped: $message"
 }
 report_eco $eco_report "after repair_timing -setup, sizing only"
@@ -195,7 +210,7 @@ foreach inst [$block getInsts] {
 set changed [reroute_changed $signatures]
 eco_note "cells added $added, resized $resized; nets routed again $changed"
 
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${eco_to}_congestion.rpt
 
 # Antenna repair may put diodes on the kept nets, which a kept net would
 # refuse (ODB-0373)
@@ -204,19 +219,19 @@ foreach net $kept_nets {
 }
 
 set drt_flags [list \
-    -output_drc $report_dir/eco_drc.rpt \
-    -output_maze $out_dir/eco_maze.log \
+    -output_drc $report_dir/${eco_to}_drc.rpt \
+    -output_maze $out_dir/${eco_to}_maze.log \
     -droute_end_iter 10 \
     -verbose 1]
 detailed_route {*}$drt_flags
-antenna_rounds $report_dir/eco_antenna_rounds.txt 2 $drt_flags
-check_antennas -report_file $report_dir/eco_antennas.txt
+antenna_rounds $report_dir/${eco_to}_antenna_rounds.txt 2 $drt_flags
+check_antennas -report_file $report_dir/${eco_to}_antennas.txt
 eco_note "router violations [drt::detailed_route_num_drvs], antenna violations [ant::antenna_violation_count]"
 
 # Written before the extraction, which drops the router's patches
-write_db $out_dir/eco.odb
+write_db $out_dir/$eco_to.odb
 
-extract_signoff $out_dir/eco
+extract_signoff $out_dir/$eco_to
 report_eco $eco_report "after routing the repair, extracted"
 lassign [electrical_faults] slew_faults cap_faults
 eco_note "  slew faults $slew_faults, capacitance faults $cap_faults"

@@ -181,6 +181,18 @@ legalize_changed
 estimate_parasitics -placement
 report_stage "after repair_timing -setup on the legal placement"
 
+# Area recovery off the critical paths: cells on paths with slack are
+# downsized where their slack allows it. The project's utilization check
+# holds the placed design to 46% +- 2.5; run 37 placed 48.55%, with the
+# lane input registers' 560 flip-flops. Recovery over 10% of the paths
+# with slack read 48.51% (run 41), over 40% 48.45% (run 42), whose setup
+# after global route was -0.21 ns against -0.19 ns without it.
+snapshot_cells
+repair_timing -recover_power 40
+legalize_changed
+estimate_parasitics -placement
+report_stage "after area recovery"
+
 global_connect
 foreach net {VDD VSS} {
     check_power_grid -net $net -dont_require_terminals
