@@ -18,17 +18,12 @@ source flow/be_eco.tcl
 source flow/be_trunk.tcl
 source flow/be_skew.tcl
 
-# Two passes. The first reads the routed block and writes eco.odb; the
-# second (ECO_PASS=2) reads eco.odb with its extraction and writes
-# eco2.odb. On run 39 the first pass met setup on its estimates for the
-# changed nets and read -0.11 ns once those nets were routed and extracted;
-# the second pass repairs what that left, with far fewer changes.
+# One pass. A second pass on this stage's own routed and extracted block
+# (run 39) stopped in detailed routing with DRT-0352 ("Input route guides
+# are congested") after its incremental global route had reported
+# congestion, so it is not part of the flow.
 set eco_from route
 set eco_to   eco
-if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "2"} {
-    set eco_from eco
-    set eco_to   eco2
-}
 thread_setup
 load_corners $eco_from
 set ::clock_tree_built 1
