@@ -189,9 +189,9 @@ proc crosses_macro_row {inst} {
 }
 
 # Loads that the net driving a buffer would have with the buffer taken
-# out, and that net's name, as {fanout net}. Taking out balancing buffers
-# joined run 37's clknet_5_24_0_clk to 10 loads against the Liberty fanout
-# limit of 8, which the project's clock check holds every clock net to.
+# out, and that net's name, as {fanout net}. The project's clock check
+# holds every clock net to the Liberty fanout limit of 8, which a merge of
+# two nets could pass.
 set ::clock_fanout_limit 8
 proc merged_fanout {inst} {
     set db_inst [sta::sta_to_db_inst $inst]

@@ -63,7 +63,11 @@ stage on run 26's routed block, T3 of commit 237a62b and T4 with the
 setup-driven clock skew step. Run 34 is the placement of commit
 c6e9883, runs 35 and 36 its synthesis variants, and run 37's stage
 inputs equal those of commit ea92baf (its placement rows give the slow
-corner only). Runs 14 to 18
+corner only). Runs 38 to 40 are tree-stage trials on run 37's placement,
+and run 39 went on through routing and the repair stage (its sign-off
+row is the timing checks alone); runs 41 and 42 are placements of the
+same netlist with area recovery. Run 43 is ``make signoff`` from a clean
+clone of commit f5e3953. Runs 14 to 18
 estimated with the platform's layer RC, which read sign-off's worst
 paths 1.27 ns optimistic on run 18; run 19 estimates with the values
 fitted to sign-off's extraction. Overflow is that of the global route,
@@ -143,6 +147,26 @@ T4         repair stage         -0.83     -8.2       0.00        26        0    
 37         detailed route       -0.45     -19.6      -0.12       0         0      ..         ..           ..           Runs 34 to 37
 37         repair stage         -0.19     -1.6       0.04        0         0      ..         ..           ..           Runs 34 to 37
 37         sign-off 11          -0.19     -1.6       0.037       0         0      1.86       53.73%       1.56, 1.50   Runs 34 to 37
+38         clock trees          -0.09     -0.7       0.09        ..        ..     ..         ..           ..           Runs 38 to 43
+38         global route,        -0.25     -10.8      0.10        ..        ..     ..         ..           ..           Runs 38 to 43
+           stopped
+39         clock trees          -0.14     -1.0       0.08        ..        ..     ..         ..           ..           Runs 38 to 43
+39         global route         -0.19     -5.3       0.10        0         ..     ..         ..           ..           Runs 38 to 43
+39         detailed route       -0.32     -10.6      0.07        0         0      ..         ..           ..           Runs 38 to 43
+39         repair stage         -0.11     -0.5       0.04        0         0      ..         ..           ..           Runs 38 to 43
+39         sign-off timing      -0.11     -0.54      0.040       0         ..     ..         ..           ..           Runs 38 to 43
+40         clock trees,         ..        ..         ..          ..        ..     ..         ..           ..           Runs 38 to 43
+           stopped
+41         placement            -0.24     -4         ..          ..        ..     ..         48.51%       ..           Runs 38 to 43
+42         placement            -0.23     -13        ..          ..        ..     ..         48.45%       ..           Runs 38 to 43
+42         clock trees          -0.05     -0.2       0.07        ..        ..     ..         ..           ..           Runs 38 to 43
+42         global route         -0.21     -3.1       0.10        0         ..     ..         ..           ..           Runs 38 to 43
+43         placement            -0.23     -13        ..          ..        ..     1.53       48.45%       ..           Runs 38 to 43
+43         clock trees          -0.05     -0.2       0.07        ..        ..     ..         ..           ..           Runs 38 to 43
+43         global route         -0.21     -3.1       0.10        0         ..     ..         ..           ..           Runs 38 to 43
+43         detailed route       -0.29     -4.9       0.06        0         0      ..         ..           ..           Runs 38 to 43
+43         repair stage         -0.09     -0.3       0.04        0         0      ..         ..           ..           Runs 38 to 43
+43         sign-off 12          -0.085    -0.26      0.011       0         0      1.87       53.86%       1.58, 1.55   Runs 38 to 43
 =========  ===================  ========  =========  ==========  ========  =====  =========  ===========  ===========  ========================
 
 3 Records
@@ -188,10 +212,13 @@ Run 32 hand-off views against the block's timing          Liberty models against
 Runs 34 to 37: lane input registers, settings paths and   lane input registers and two-cycle settings paths placed,
 the ABC target                                            ABC target and prefix adders, run 37 to sign-off 11,
                                                           estimates against the routed block
+Runs 38 to 43: clock insertion delay, area recovery and    buffer distance and gate groups of the tree, routed clock
+repair margin                                             balance, area recovery at placement, repair margin, run
+                                                          43 to sign-off 12
 ========================================================  =========================================================
 
 The picture of the placed cells and macros (``place.png``, run 17) is
 made by ``make picture``, that of the final database without fill
-(``final.png``, run 37) by ``make picture-final``, and the IR map
-(``ir_map.png``, run 37, sign-off 11) by ``make ir-map``; ``ir_map_run18.png`` is the
+(``final.png``, run 43) by ``make picture-final``, and the IR map
+(``ir_map.png``, run 43, sign-off 12) by ``make ir-map``; ``ir_map_run18.png`` is the
 same generator's map of run 18, sign-off 2, which the grid record reads.

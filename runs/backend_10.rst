@@ -27,14 +27,14 @@ Run, tree                   Registers'   Hold        Tree stage   Global route
                             median (ns)  buffers     WNS, TNS     WNS, TNS (ns), overflow
 ==========================  ===========  ==========  ===========  ==========================
 37, buffers every 100 um    4.617        2,622       -0.09, -0.6  -0.38, -12.2, 0
-38, gate groups in 200 um   4.045        1,993       -0.09, -0.7  -0.17, -9.5 (stopped)
+38, gate groups in 200 um   4.045        1,993       -0.09, -0.7  -0.25, -10.8 (stopped)
 39, and buffers every       3.301        1,493       -0.14, -1.0  -0.19, -5.3, 0
 300 um
 40, buffers every 500 um    ..           ..          stopped      ..
 ==========================  ===========  ==========  ===========  ==========================
 
-Run 38's global route was stopped after its second repair on the legal
-placement, before the last legalization. Run 40's tree stage stopped in
+Run 38's global-route stage was stopped after its last legalization,
+before its second antenna round. Run 40's tree stage stopped in
 the macro branch ("no tree net is early enough for the offset"): with
 fewer buffers the register tree had no net early enough to tap the
 macros' lead from. Run 39's setting (300 um) is the flow's. Its registers'
@@ -137,3 +137,74 @@ store, from ``offer_low[1]`` and ``pending_low[13]`` to ``offer_low``
 (-0.012 ns). The offer registers load from themselves, so the skew step,
 which moves one register's clock, cannot help that loop; sizing had
 reached its limit on the estimates.
+
+6 Run 43 and sign-off 12
+========================
+
+Run 43 is ``make signoff`` from a clean clone of commit f5e3953 with an
+empty HOME, 8 threads a stage, started at 20:55 and ended after the
+self-tests of the project's checks, about three hours later (place
+1,442 s, tree 673 s, global route 820 s, detailed route 3,103 s, repair
+stage 1,471 s, the sign-off run about 28 minutes). During its tree
+stage's reports the clone was moved on to commit 515e58a, which changes
+only ``signoff/pending`` and this record, so that sign-off read the
+pending rows that match this flow (the clock row of sign-off 11 no longer
+failed, and ``--record`` makes the record row void). No stage input
+changed. Its placed and tree stages equal run 42's figure for figure.
+
+==================  =========  ==========  =============================
+Stage               WNS (ns)   TNS (ns)    Other
+==================  =========  ==========  =============================
+placement           -0.23      -13         48.45% placed
+clock trees         -0.05      -0.2        hold +0.07 ns fast
+global route        -0.21      -3.1        overflow 0
+detailed route      -0.29      -4.9        0 router violations
+repair stage        -0.09      -0.3        149 cells added, 56 resized
+sign-off 12         -0.085     -0.26       hold +0.011 ns fast
+==================  =========  ==========  =============================
+
+Sign-off 12 ended ``SIGNOFF OPEN``: 27 checks pass, among them clocks
+(clock-pin slew at most 66.1 ps, port-register skew 0.394 ns), hold at
+every corner, antenna, routing, DRC (0 markers), LVS, IR (1.584% on VDD,
+1.55% on VSS, at 312.7 mW), electrical, equivalence, gate-level
+simulation, bench, coverage and mutants. The record check is void in a
+run that records, and ``runs/signoff.csv`` holds this run's figures.
+Setup misses by 0.085 ns on 12 of 28,009 endpoints (TNS -0.26 ns):
+
+=========  ====================================  =================================
+Slack      Start                                 End
+=========  ====================================  =================================
+-0.085 ns  lane 3 ``u_held_store.pending_open``  lane 3 ``u_held_store.offer_low``
+           ``[4]``                               ``[15]``
+-0.040 ns  ``u_shot_in.input_data[49]``          ``u_dispatch.broadcast_record``
+                                                 ``[112]``
+-0.031 ns  lane 3 ``pending_open[4]``            lane 3 ``offer_low[7]``
+-0.029 ns  ``u_shot_in.input_data[25]``          ``u_dispatch.broadcast_record``
+                                                 ``[137]``
+-0.022 ns  lane 1 ``u_grid.mask_q[4]``           lane 1 ``u_cut.boundary_x[23]``
+=========  ====================================  =================================
+
+The project's checks on the same database: reset, scan, floorplan, taps
+and utilization pass (48.45% placed, 53.86% final: clock trees 3.88,
+hold padding 0.59, repair and resizing 0.79, diodes 0.14 points). The
+clock check fails on three figures. The register skew is 0.742 ns
+(2.629 to 3.370 ns) with the 89 registers that the skew step moved on
+purpose listed apart; the macro clock pins lead the register median by
+0.290 to 0.707 ns (median 0.558 ns); and ``clknet_clk_macro_column_3``
+drives 15 pins, five buffers and ten antenna diodes that the global-route
+stage's antenna repair put on the long macro column net.
+
+7 Still open
+============
+
+- Setup: the held store's offer loop in lane 3 reads from and loads the
+  same registers, so neither sizing nor a clock offset closes it; it
+  needs a shorter loop in the RTL (a change after freeze, with its
+  review) or a repair that works on routed figures. The input register
+  into the dispatch spans the west column to the dispatch, about 2 mm.
+- The repair stage's estimates for changed nets read 0.13 to 0.14 ns
+  better than the routed result on runs 39 and 43; a second pass on its
+  own extraction stopped with DRT-0352.
+- Clock check: the routed register spread (0.74 ns) is wider than the
+  tree stage's estimate (0.20 ns on run 39); diodes on clock nets need jumpers or
+  clock nets on upper layers.
