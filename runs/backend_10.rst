@@ -143,7 +143,9 @@ reached its limit on the estimates.
 
 Run 43 is ``make signoff`` from a clean clone of commit f5e3953 with an
 empty HOME, 8 threads a stage, started at 20:55 and ended after the
-self-tests of the project's checks, about three hours later (place
+self-tests of the project's checks 2 h 52 min later (exit status 2, from
+the failing clock check; every self-test passed, the clock check's new
+one included) (place
 1,442 s, tree 673 s, global route 820 s, detailed route 3,103 s, repair
 stage 1,471 s, the sign-off run about 28 minutes). During its tree
 stage's reports the clone was moved on to commit 515e58a, which changes

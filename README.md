@@ -19,7 +19,7 @@ is one flat level, `leerfish_spl`, in IHP SG13G2 at 137.5 MHz with 15
 `SIGNOFF OPEN` with setup -0.834 ns). The newest figures come from run 43
 and sign-off 12 (record "Runs 38 to 43"): one uninterrupted `make signoff`
 from a clean clone of commit f5e3953 with an empty HOME, 8 threads a
-stage, about three hours. During its tree stage's reports the clone was
+stage, 2 h 52 min. During its tree stage's reports the clone was
 moved on to commit 515e58a, which changes only `signoff/pending` and a
 record, so that sign-off read the pending rows that match this flow; no
 stage input changed. Later commits change records, the README and one
