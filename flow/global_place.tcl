@@ -14,9 +14,13 @@ set block [ord::get_db_block]
 # Global placement
 # ----------------------------------------------------------------------------
 
-# Not timing driven: the scan nets that stitching adds next would be missing
-# from its estimates, and the chains themselves follow the placement.
-global_placement -density $place_density -pad_left 1 -pad_right 1
+# Timing driven, with the wire estimates of the later stages. Placed for
+# wire length alone, lane 3's held-store offer loop spread far enough that
+# no later repair closed it (sign-off 12, -0.085 ns). The scan nets that
+# stitching adds next are missing from its estimates; the chains follow
+# the placement.
+set_rc
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # Feedthrough flops, held at their floorplan places until now
 foreach inst [$block getInsts] {
