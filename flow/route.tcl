@@ -207,20 +207,28 @@ estimate_parasitics -global_routing
 report_stage "after detailed_placement"
 
 # On run 23 the repair reached -0.31 ns and the stage ended at -0.62 ns
-# after hold repair and legalization. A second setup repair on the legal
+# after hold repair and legalization. The setup repair on the legal
 # placement mends the paths that legalization stretched; it keeps the hold
 # buffers (no buffer removal), and hold is repaired again for what it
-# changed, with only the changed cells legalized.
-snapshot_cells
-repair_timing -setup -repair_tns 100 -max_iterations 200 -skip_buffer_removal
-report_stage "after repair_timing -setup on the legal placement"
-repair_timing -hold -hold_margin 0.1
-report_stage "after repair_timing -hold on the legal placement"
-global_route -start_incremental
-legalize_changed
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_timing2.rpt
-estimate_parasitics -global_routing
-report_stage "after detailed_placement, second repair"
+# changed, with only the changed cells legalized. That legalization, with
+# the changed nets routed again, gave back 0.26 ns on run 45 (0.00 to
+# -0.26 ns), so the round is repeated with a margin until one ends with
+# setup met, at most three times.
+for {set round 1} {$round <= 3} {incr round} {
+    snapshot_cells
+    repair_timing -setup -repair_tns 100 -max_iterations 200 -skip_buffer_removal -setup_margin 0.1
+    report_stage "after repair_timing -setup on the legal placement, round $round"
+    repair_timing -hold -hold_margin 0.1
+    report_stage "after repair_timing -hold on the legal placement, round $round"
+    global_route -start_incremental
+    legalize_changed
+    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_round$round.rpt
+    estimate_parasitics -global_routing
+    report_stage "after detailed_placement, round $round"
+    if {[corner_slack slow max] >= 0} {
+        break
+    }
+}
 
 # Nets that timing repair rebuffered or lengthened are checked once more
 snapshot_cells
