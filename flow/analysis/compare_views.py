@@ -168,13 +168,16 @@ def flat_figures(path):
     return figures
 
 
-def compare_timing(views, flat_dir, corners, failures):
+def compare_timing(views, flat_dir, corners, groups, failures):
     rows = []
     for corner in corners:
         liberty_path = os.path.join(views, "leerfish_spl_%s.lib" % corner)
         flat_path = os.path.join(flat_dir, "flat_%s.tsv" % corner)
         liberty = liberty_figures(read_liberty(liberty_path))
         flat = flat_figures(flat_path)
+        if groups:
+            liberty = {key: value for key, value in liberty.items() if group_of(key[0]) in groups}
+            flat = {key: value for key, value in flat.items() if group_of(key[0]) in groups}
 
         # Every figure of one side must be in the other
         for key in sorted(set(liberty) ^ set(flat)):
@@ -436,6 +439,7 @@ def main():
     parser.add_argument("--flat", help="folder of compare_views.tcl tables flat_<corner>.tsv")
     parser.add_argument("--lef", help="LEF to check instead of the one in --views")
     parser.add_argument("--corners", default=",".join(CORNERS))
+    parser.add_argument("--groups", help="port groups to compare, such as scan_* for the shift mode")
     parser.add_argument("--rst", action="store_true", help="also print the table for a run record")
     parser.add_argument("--repository", default=".")
     arguments = parser.parse_args()
@@ -451,7 +455,11 @@ def main():
             unknown = [corner for corner in corners if corner not in CORNERS]
             if unknown:
                 raise ValueError("unknown corner %s" % ", ".join(unknown))
-            rows = compare_timing(arguments.views, arguments.flat, corners, failures)
+            groups = arguments.groups.split(",") if arguments.groups else []
+            unknown = [group for group in groups if group not in dict(GROUPS)]
+            if unknown:
+                raise ValueError("unknown port group %s" % ", ".join(unknown))
+            rows = compare_timing(arguments.views, arguments.flat, corners, groups, failures)
             if arguments.rst:
                 print()
                 print_rst(rows, corners)

@@ -5,9 +5,18 @@
 source flow/settings.tcl
 
 # CORNER is slow, typ or fast. ODB and SPEF name the database and its
-# extraction, COMPARE_OUT the table written. DERATE=0 drops the derates.
+# extraction, COMPARE_OUT the table written. MODE is func (the default) or
+# shift. DERATE=0 drops the derates.
 set corner $::env(CORNER)
 set table_file $::env(COMPARE_OUT)
+set mode func
+if {[info exists ::env(MODE)]} {
+    set mode $::env(MODE)
+}
+set sdc_file constraints/$mode.sdc
+if {![file exists $sdc_file]} {
+    error "no constraints for mode $mode"
+}
 
 set corner_names {
     slow {sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C}
@@ -38,19 +47,19 @@ foreach command {set_input_delay set_output_delay} {
 # The driving cell is left off, as when the timing views are written.
 set ::timing_model 1
 set ::clock_tree_built 1
-set failed [catch {read_sdc constraints/func.sdc} message]
+set failed [catch {read_sdc $sdc_file} message]
 
 foreach command {set_input_delay set_output_delay} {
     rename ::$command {}
     rename ::compare_$command ::$command
 }
 if {$failed} {
-    error "constraints/func.sdc: $message"
+    error "$sdc_file: $message"
 }
 if {$skipped == 0} {
-    error "constraints/func.sdc set no port delay"
+    error "$sdc_file set no port delay"
 }
-puts "port delays skipped: $skipped"
+puts "mode $mode, port delays skipped: $skipped"
 
 if {[info exists ::env(DERATE)] && $::env(DERATE) eq "0"} {
     unset_timing_derate
