@@ -67,7 +67,12 @@ corner only). Runs 38 to 40 are tree-stage trials on run 37's placement,
 and run 39 went on through routing and the repair stage (its sign-off
 row is the timing checks alone); runs 41 and 42 are placements of the
 same netlist with area recovery. Run 43 is ``make signoff`` from a clean
-clone of commit f5e3953. Runs 14 to 18
+clone of commit f5e3953. Runs 45 and 47 are ``make signoff`` from clean
+clones of commits 0955780 and 449fc08, run 46 a clean clone of the same
+flow with wire-length placement that was stopped after detailed routing,
+trial A run 45's placement without the kept buffers of timing-driven
+placement, and trial B the repair stage on run 45's routed block with a
+0.2 ns margin. Run 47's sign-off 13 setup is +0.000136 ns. Runs 14 to 18
 estimated with the platform's layer RC, which read sign-off's worst
 paths 1.27 ns optimistic on run 18; run 19 estimates with the values
 fitted to sign-off's extraction. Overflow is that of the global route,
@@ -167,6 +172,24 @@ T4         repair stage         -0.83     -8.2       0.00        26        0    
 43         detailed route       -0.29     -4.9       0.06        0         0      ..         ..           ..           Runs 38 to 43
 43         repair stage         -0.09     -0.3       0.04        0         0      ..         ..           ..           Runs 38 to 43
 43         sign-off 12          -0.085    -0.26      0.011       0         0      1.87       53.86%       1.58, 1.55   Runs 38 to 43
+45         placement            0.00      0          ..          ..        ..     1.55       48.62%       ..           Runs 44 to 48
+45         clock trees          -0.08     -0.3       0.08        ..        ..     ..         ..           ..           Runs 44 to 48
+45         global route         -0.26     -1.1       0.10        0         ..     ..         ..           ..           Runs 44 to 48
+45         detailed route       -0.37     -1.9       0.05        0         0      ..         ..           ..           Runs 44 to 48
+45         repair stage         -0.09     -0.2       0.04        0         0      ..         ..           ..           Runs 44 to 48
+45         sign-off timing      -0.088    -0.2       0.036       0         0      1.87       ..           ..           Runs 44 to 48
+A          placement            -0.34     -32        ..          ..        ..     ..         48.46%       ..           Runs 44 to 48
+46         placement            -0.23     -13        ..          ..        ..     ..         48.45%       ..           Runs 44 to 48
+46         clock trees          -0.05     -0.2       0.07        ..        ..     ..         ..           ..           Runs 44 to 48
+46         global route         +0.02     0          0.10        0         ..     ..         ..           ..           Runs 44 to 48
+46         detailed route       -0.25     -2.3       0.04        0         0      ..         ..           ..           Runs 44 to 48
+B          repair stage         +0.08     0          0.04        0         0      ..         ..           ..           Runs 44 to 48
+47         placement            0.00      0          ..          ..        ..     1.55       48.62%       ..           Runs 44 to 48
+47         clock trees          -0.08     -0.3       0.08        ..        ..     ..         ..           ..           Runs 44 to 48
+47         global route         +0.06     0          0.10        8         ..     ..         ..           ..           Runs 44 to 48
+47         detailed route       +0.01     0          0.05        0         0      ..         ..           ..           Runs 44 to 48
+47         repair stage         0.00      0          0.02        0         0      ..         ..           ..           Runs 44 to 48
+47         sign-off 13          +0.0001   0          0.023       0         0      1.87       53.87%       1.57, 1.51   Runs 44 to 48
 =========  ===================  ========  =========  ==========  ========  =====  =========  ===========  ===========  ========================
 
 3 Records
@@ -215,10 +238,14 @@ the ABC target                                            ABC target and prefix 
 Runs 38 to 43: clock insertion delay, area recovery and    buffer distance and gate groups of the tree, routed clock
 repair margin                                             balance, area recovery at placement, repair margin, run
                                                           43 to sign-off 12
+Runs 44 to 48: timing-driven placement and global-route   timing-driven global placement, repair rounds at global
+repair rounds                                             route, repair margin trial, run 47 to sign-off 13
+Run 47 hand-off views against the block's timing          Liberty models against flat timing per port group, corner
+                                                          and mode, insertion delay, LEF against the floorplan
 ========================================================  =========================================================
 
 The picture of the placed cells and macros (``place.png``, run 17) is
 made by ``make picture``, that of the final database without fill
-(``final.png``, run 43) by ``make picture-final``, and the IR map
-(``ir_map.png``, run 43, sign-off 12) by ``make ir-map``; ``ir_map_run18.png`` is the
+(``final.png``, run 47) by ``make picture-final``, and the IR map
+(``ir_map.png``, run 47, sign-off 13) by ``make ir-map``; ``ir_map_run18.png`` is the
 same generator's map of run 18, sign-off 2, which the grid record reads.
