@@ -13,19 +13,26 @@ is fed at ten taps, and two clocks, ``clk`` at 7.27 ns and ``axi_aclk`` at
 (Leerfish-SPL multi-pass splitter) and the interface description
 (Leerfish-SPL interface).
 
-The figures in this description come from sign-off 10, the latest whole
-sign-off run, and from the final database that it checked, which is that
-of run 32 (record "Runs 32 and 33", section 4). Run 32 is ``make signoff``
-from a clean clone of commit d01e8f8 with 8 threads a stage, brought to the
-content of commit f9dea39 ahead of its repair stage, so that the repair
-stage, which has the setup-driven clock skew step, and every later stage
-ran with that commit's files. Every stage input up to routing is the same
-in both commits, so a clean checkout of commit f9dea39 gives the same
-database at 8 threads. The project's own checks, the static IR analysis,
-the hand-off views, their comparison with flat timing and the scan chain
-lengths were all taken from that database. The block is not signed off.
-The sign-off run ended with SIGNOFF OPEN. No check failed outside the
-items that stand open, and those items are listed in section 11.
+The figures in this description come from sign-off 13 and from the final
+database that it checked, which is that of run 47 (record "Runs 44 to
+48", section 5). Run 47 is ``make signoff`` from a clean clone of commit
+449fc08 with 8 threads a stage, which built every stage. Its first
+sign-off run failed its slack check only on a stale pending row, with
+every slack figure met, and it was stopped. The clone was then moved to
+commit fc269bd, which only removes that row, and ``make signoff`` ran
+again without rebuilding any stage. That second run is sign-off 13.
+Every stage input is the same in both commits and in the release
+commit that the README names. Runs 45 and 47 repeated each other's
+placement and tree stages figure for figure at 8 threads. The project's own
+checks, the static IR analysis, the hand-off views, their comparison
+with flat timing and the scan chain lengths were all taken from that
+database.
+
+The block is signed off. Sign-off 13 ended with SIGNOFF PASS, with setup
+and hold met at every corner in both modes. The project's own clock and
+utilization checks fail on the same database, and the floorplan check
+fails on the same utilization figure. They are listed with the other
+open items in section 11.
 
 2 Outline and pins
 ==================
@@ -42,8 +49,8 @@ The core is inset by 20.16 um in x and 22.68 um in y and measures
 The fifteen SRAM macros stand in five rows of three against the east core
 edge, from x = 662.88 um eastwards. The macro-free west column, 612.7 um
 wide, holds the shot input, the feedthrough, the register file and the AXI
-slave. In the final database cells and macros fill 53.22% of the core
-without fill, and 48.13% after placement.
+slave. In the final database of run 47 cells and macros fill 53.87% of
+the core without fill, and 48.62% after placement.
 
 2.2 Pins
 --------
@@ -51,9 +58,9 @@ without fill, and 48.13% after placement.
 Each signal pin is a rectangle that touches the outline. Pins on the
 north and south edges are on Metal2, 0.24 um wide and 0.84 um deep, at a
 pitch of 0.96 um. Pins on the east and west edges are on Metal3, 0.84 um
-deep and 0.24 um wide, at a pitch of 0.84 um. The pin groups of the final
-DEF are listed in the following table, with the centre of the first and
-the last pin of each group.
+deep and 0.24 um wide, at a pitch of 0.84 um. The pin groups of run 47's
+final DEF are listed in the following table, with the centre of the first
+and the last pin of each group.
 
 =====  ===================================================  ======  ========================
 Edge   Pins, in order                                       Layer   Place (um)
@@ -100,63 +107,79 @@ one the block was timed against. The two are timed as related clocks with
 all paths between them checked, and each has its own tree inside the
 block. In scan shift both run at 40 ns.
 
-At the slow corner the ``clk`` pin loads the top-level tree with 146 fF and
-the ``axi_aclk`` pin with 36 fF (Liberty views of the final database).
+At the slow corner the ``clk`` pin loads the top-level tree with 164.5 fF
+and the ``axi_aclk`` pin with 26.6 fF (Liberty views of run 47).
 
 3.2 Insertion delay
 -------------------
 
-The insertion delays of the final database are listed in the following
-table in ns. The mean is the sign-off run's clock arrival, the mean over
-each clock's registers of the latency midway between early and late, with
-the kit's extraction (capacitance times 1.12 at the slow corner and 0.88
-at the fast one) and the derates of the constraints. The minimum and
+The insertion delays of run 47's final database are listed in the
+following table in ns. The sign-off mean is sign-off 13's clock arrival,
+the mean over each clock's registers of the latency midway between early
+and late, with the kit's extraction (capacitance times 1.12 at the slow
+corner and 0.88 at the fast one) and the derates of the constraints. It
+counts from the input of the ``sg13g2_buf_4`` with which the constraints
+drive every input, the clock pins included. The flat mean is the same
+mean counted from the pin itself, without that driver, from the
+comparison of the hand-off views with flat timing (record "Run 47
+hand-off views against the block's timing", section 5). The minimum and
 maximum are the rising-edge clock-tree path arcs of the Liberty views,
-which use the same extraction without the derates (section 10). The
-port-register skew is the sign-off run's largest distance of a port
-register's clock from the mean (at most 0.5 ns).
+which use the same extraction without the derates and without the driver
+(section 10). The port-register skew is sign-off 13's largest distance
+of a port register's clock from the sign-off mean (at most 0.5 ns).
 
-============  ======  ==========  =========  =========  ==================
-Clock         Corner  Mean        Minimum    Maximum    Port-register skew
-                      (sign-off)  (Liberty)  (Liberty)  (sign-off)
-============  ======  ==========  =========  =========  ==================
-``clk``       slow    3.886       3.174      4.316      0.589
-``clk``       typ     2.568       2.152      2.896      0.429
-``clk``       fast    1.811       1.550      2.081      0.330
-``axi_aclk``  slow    3.937       3.835      3.862      0.014
-``axi_aclk``  typ     2.431       2.375      2.392      0.009
-``axi_aclk``  fast    1.624       1.593      1.605      0.006
-============  ======  ==========  =========  =========  ==================
+============  ======  ==========  ========  =========  =========  ==================
+Clock         Corner  Mean        Mean      Minimum    Maximum    Port-register skew
+                      (sign-off)  (flat)    (Liberty)  (Liberty)  (sign-off)
+============  ======  ==========  ========  =========  =========  ==================
+``clk``       slow    2.820       2.557     1.812      2.881      0.271
+``clk``       typ     1.834       1.698     1.176      1.955      0.182
+``clk``       fast    1.270       1.200     0.826      1.400      0.137
+``axi_aclk``  slow    2.968       2.898     2.889      2.911      0.013
+``axi_aclk``  typ     1.841       1.803     1.796      1.813      0.010
+``axi_aclk``  fast    1.236       1.216     1.211      1.224      0.008
+============  ======  ==========  ========  =========  =========  ==================
 
-The ``axi_aclk`` registers see their clock 0.052 ns after the mean of the
-``clk`` registers at the slow corner, 0.136 ns before it at the typical
-corner and 0.187 ns before it at the fast corner. The latest port register
-of ``clk`` is ``u_shot_in.input_data[26]``, at 4.475 ns at the slow corner.
-It sits behind balancing buffers whose nets cross a macro row, which the
-repair stage's clock balance keeps. Six of the 1,239 port registers of
-``clk`` lie more than 0.5 ns from the mean at the slow corner, and none at
-the typical and fast corners. The project's clock check on the final
-database (slow corner, the sign-off extraction, no derate) reads the
-``clk`` registers from 3.622 ns to 4.557 ns, a register skew of 0.935 ns,
-and puts the macro clock pins 0.102 to 0.455 ns ahead of the register
-median (median 0.327 ns). The skew is wider than the 0.851 ns of sign-off 9
-(record "Runs 32 and 33", section 4) because the repair stage's
-setup-driven clock skew step delays chosen registers on purpose with
-buffers at their clock pins. The latest register of the check,
-``g_lane[1].u_lane.u_cut.cut_index[3]``, is clocked through such buffers.
-Port registers are left out of that step. Clock slew is at most 128.8 ps
-at the typical corner (limit 150 ps).
+The two means differ by the driver alone. With the driver the ``clk``
+registers see their clock 0.263 ns later at the slow corner, the
+earliest, the mean and the latest alike, and 0.136 ns (typical) and
+0.070 ns (fast) later at the other corners. For ``axi_aclk`` the
+difference is 0.070, 0.038 and 0.020 ns. It is the delay of a
+``sg13g2_buf_4`` into the pin's load and the slower edge that it gives
+the first clock buffer, and the top-level tree takes its place. Without
+the driver the ``clk`` registers see their clock from 2.378 ns to
+2.881 ns at the slow corner. The
+Liberty minimum of ``clk`` is earlier, because it includes the macro
+clock pins, the earliest of them
+``g_lane[2].u_lane.u_held_store.u_bank2.u_macro/B_CLK``.
 
-The port budgets of section 5 count from the mean arrival. A top-level
+By the sign-off means, the ``axi_aclk`` registers see their clock
+0.148 ns after the mean of the ``clk`` registers at the slow corner,
+0.007 ns after it at the typical corner and 0.034 ns before it at the
+fast corner. The latest port register of ``clk`` is
+``g_lane[1].u_lane.u_held_store.middle_low[4]``, at 3.09 ns at the slow
+corner. None of the 1,240 port registers of ``clk`` lies more than
+0.5 ns from the mean at any corner. The project's clock check on the
+final database (slow corner, the flow's extraction, no derate) reads the
+``clk`` registers from 2.641 ns to 3.144 ns, a register skew of
+0.503 ns, and puts the macro clock pins 0.197 to 0.735 ns ahead of the
+register median (median 0.613 ns). The repair stage's setup-driven clock
+skew step found no failing register in run 47 and moved none, so this
+spread is that of the trees as built and routed. Clock slew is at most
+78.1 ps at the typical corner (limit 150 ps).
+
+The port budgets of section 5 count from the sign-off mean. A top-level
 register that exchanges data with the block must therefore see its clock
-about as late as that mean at each corner, or the difference comes out
-of the budget.
+about as late as the block's registers do at each corner, or the
+difference comes out of the budget. Counted from the block's clock pin,
+that is the flat mean and whatever delay the top-level edge at the pin
+adds, as the driver does in the sign-off mean.
 
 3.3 Margin between the two clocks
 ---------------------------------
 
 The request, acknowledge and read-data paths between the two domains are
-timed as synchronous paths. Their worst slacks in the sign-off run are
+timed as synchronous paths. Their worst slacks in sign-off 13 are
 listed in the following table. The sign-off timing table keeps only the
 worst path of each endpoint, so these are the worst crossing paths that it
 shows and not a full crossing report.
@@ -164,23 +187,23 @@ shows and not a full crossing report.
 =======================  =====  ======  ==========  =========================================
 Direction                Check  Corner  Slack (ns)  Path
 =======================  =====  ======  ==========  =========================================
-``axi_aclk`` to ``clk``  setup  slow    +0.913      ``u_axi_reset_sync.stage2`` to
-                                                    ``u_regs.any_strobe``
-``axi_aclk`` to ``clk``  hold   fast    +0.075      ``u_axi_slave.access_address[5]`` to
-                                                    ``u_regs.global_hit[2]``
-``clk`` to ``axi_aclk``  setup  slow    +3.805      ``u_reset_control.core_reset_request`` to
-                                                    ``u_axi_slave.axi_rdata[13]``
-``clk`` to ``axi_aclk``  hold   fast    +0.246      ``u_reset_control.core_reset_request`` to
-                                                    ``u_axi_slave.core_reset_seen``
+``axi_aclk`` to ``clk``  setup  slow    +1.693      ``u_axi_slave.access_request`` to
+                                                    ``u_regs.pass_hit[41]``
+``axi_aclk`` to ``clk``  hold   fast    +0.191      ``u_axi_slave.access_write`` to
+                                                    ``u_regs.decode_write``
+``clk`` to ``axi_aclk``  setup  slow    +3.918      ``u_regs.access_ack`` to
+                                                    ``u_axi_slave.axi_rdata[17]``
+``clk`` to ``axi_aclk``  hold   fast    +0.146      ``u_reset_control.core_reset_request`` to
+                                                    ``u_axi_slave.cut_wait[0]``
 =======================  =====  ======  ==========  =========================================
 
 The clock uncertainties of the constraints (0.22 ns for setup and 0.05 ns
 for hold) are already counted in these slacks. A phase error between the
 two clock pins adds to or takes from them one for one. If ``clk`` lags
-``axi_aclk`` at the pins by more than 0.075 ns, hold fails at the fast
-corner. If ``axi_aclk`` lags ``clk`` by more than 0.246 ns, hold fails the
+``axi_aclk`` at the pins by more than 0.191 ns, hold fails at the fast
+corner. If ``axi_aclk`` lags ``clk`` by more than 0.146 ns, hold fails the
 other way, and any lag of ``axi_aclk`` also comes off the setup slack of
-the first row (+0.91 ns).
+the first row (+1.69 ns).
 
 4 Resets
 ========
@@ -192,8 +215,8 @@ a clock edge, and both clocks must run while either reset is asserted.
 
 At the pin each reset reaches only the first stage of its synchronizer.
 The constraints bound that path to 7.27 ns from the pin with the clock
-latency ignored, and check no hold on it. The sign-off run met the bound
-with 2.68 ns to spare on ``rst_n`` and 2.36 ns on ``axi_aresetn`` at the
+latency ignored, and check no hold on it. Sign-off 13 met the bound
+with 3.79 ns to spare on ``rst_n`` and 3.46 ns on ``axi_aresetn`` at the
 slow corner.
 
 The specification (Leerfish-SPL multi-pass splitter, section 9.2) sets
@@ -231,7 +254,7 @@ transfer from j + 4.
 
 With ``scan_mode`` high both synchronizers are bypassed, and each reset
 drives its tree straight from the pin. The shift constraints bound that
-path by the same 7.27 ns, which the sign-off run met with 0.33 ns of
+path by the same 7.27 ns, which sign-off 13 met with 1.18 ns of
 recovery slack on ``rst_n`` at the slow corner. Both resets must be held
 steady while the shift clocks run, because their removal is not timed in
 shift.
@@ -252,22 +275,22 @@ between the pin and the next edge. All minimum delays are 0 ns. An input
 must stay steady until the edge reaches the block's mean arrival, and an
 output changes no earlier than that.
 
-The sign-off run timed each corner in a session of its own, so its
-reference register differs by corner. Each lies within 0.006 ns of the
+Sign-off 13 timed each corner in a session of its own, so its
+reference register differs by corner. Each lies within 0.004 ns of the
 mean at its corner, and they are listed in the following table.
 
 ============  ======  ====================================================
-Clock         Corner  Reference register in the sign-off run
+Clock         Corner  Reference register in sign-off 13
 ============  ======  ====================================================
-``clk``       slow    ``u_regs.g_count[0].u_crossed_counter.low[5]``
-``clk``       typ     ``g_lane[1].u_lane.u_held_store.result_x[16]``
-``clk``       fast    ``g_lane[1].u_lane.u_held_store.delay1_entry[54]``
-``axi_aclk``  slow    ``u_axi_slave.access_data[25]``
-``axi_aclk``  typ     ``u_axi_slave.access_data[25]``
-``axi_aclk``  fast    ``u_axi_slave.axi_rdata[22]``
+``clk``       slow    ``g_lane[3].u_lane.u_held_store.middle_piece[58]``
+``clk``       typ     ``g_lane[3].u_lane.u_grid.delta_x_last[6]``
+``clk``       fast    ``g_lane[0].u_lane.input_data[26]``
+``axi_aclk``  slow    ``u_axi_slave.axi_rdata[8]``
+``axi_aclk``  typ     ``u_axi_slave.axi_rdata[8]``
+``axi_aclk``  fast    ``u_axi_slave.axi_rdata[8]``
 ============  ======  ====================================================
 
-The functional budgets against which the sign-off run timed the block are
+The functional budgets against which sign-off 13 timed the block are
 listed in the following table, with the fraction of the period that goes
 to the outside.
 
@@ -292,10 +315,9 @@ AXI outputs                        ``axi_aclk``  out        7.3         0.50
                                                             from pin    ``clk``
 =================================  ============  =========  ==========  ========
 
-Counted from the clock pin, an input may arrive as late as the mean
+Counted from the clock edge, an input may arrive as late as the mean
 arrival plus its budget. For ``shot_data`` at the slow corner that is
-3.89 + 2.9 = 6.79 ns after the edge at the pin, 0.48 ns before the next
-one.
+2.82 + 2.9 = 5.72 ns after the edge, 1.55 ns before the next one.
 
 In scan shift the data and scan ports have 16.0 ns against their clock
 at 40 ns (0.40 of the period), counted in the same way. ``scan_en`` and
@@ -306,46 +328,49 @@ interface description lists a shift budget of 16 ns for both, which the
 constraints do not apply.
 
 The constraints drive each input with ``sg13g2_buf_4`` and load each
-output with 20 fF. The Liberty views give 4.5 to 29.5 fF on data inputs
-at the slow corner, and 0 fF on the eight inputs that no register reads
-(``axi_awaddr[1:0]``, ``axi_araddr[1:0]`` and ``axi_wdata[31:28]``).
+output with 20 fF. The Liberty views of run 47 give 4.8 to 242.4 fF on
+data inputs at the slow corner, and 0 fF on the eight inputs that no
+register reads (``axi_awaddr[1:0]``, ``axi_araddr[1:0]`` and
+``axi_wdata[31:28]``). Seventeen ``shot_data`` inputs load more than
+100 fF (bits 24 and 80 to 95). The largest, ``shot_data[85]``, has
+about 1.0 mm of wire from its pin to its first buffer at x = 956 um. Sign-off timed
+these inputs with the ``sg13g2_buf_4`` driver of the constraints, so a
+weaker top-level driver takes its extra delay out of the input budget.
 
 5.2 Slack at the boundary
 -------------------------
 
-The worst slack of each port group in the functional mode of the sign-off
-run is listed in the following table, setup at the slow corner and hold
-at the fast corner. As in section 3.3, only the worst path of each
-endpoint is counted.
+The worst slack of each port group in the functional mode of sign-off 13
+is listed in the following table, setup at the slow corner and hold at
+the fast corner. As in section 3.3, only the worst path of each endpoint
+is counted.
 
 ===============================  ===============  ==============
 Ports                            Setup slow (ns)  Hold fast (ns)
 ===============================  ===============  ==============
-``shot_valid``, ``shot_data``    +0.739           +0.135
-``shot_ready``                   +3.428           +0.189
-``piece_ready``                  -0.161           +0.167
-``piece_valid``, ``piece_data``  +1.758           +0.139
-``pchk_in_*``                    +1.729           +0.108
-``pchk_out_*``                   +2.185           +0.243
-AXI inputs                       +4.265           +0.145
-AXI outputs                      +5.414           +0.176
-``scan_in``                      +1.972           +0.149
-``scan_out``                     +2.228           +0.256
-``rst_n``                        +2.675           not timed
-``axi_aresetn``                  +2.357           not timed
+``shot_valid``, ``shot_data``    +0.431           +0.108
+``shot_ready``                   +3.354           +0.197
+``piece_ready``                  +0.245           +0.123
+``piece_valid``, ``piece_data``  +2.204           +0.083
+``pchk_in_*``                    +1.786           +0.278
+``pchk_out_*``                   +2.181           +0.204
+AXI inputs                       +4.663           +0.106
+AXI outputs                      +6.186           +0.178
+``scan_in``                      +2.341           +0.172
+``scan_out``                     +1.698           +0.187
+``rst_n``                        +3.789           not timed
+``axi_aresetn``                  +3.464           not timed
 ===============================  ===============  ==============
 
-``piece_ready`` misses its budget. In the sign-off run three endpoints
-whose worst path starts at ``piece_ready`` fail at the slow corner. All
-three start at ``piece_ready[3]`` and end at clock-gate enables of lane
-3's output slot 0, the worst by 0.161 ns. The input passes at the typical
-(+1.203 ns) and fast (+1.975 ns) corners. Until the block is repaired, the
-top level must deliver ``piece_ready`` with an input delay of no more than
-3.43 ns at the slow corner. Of the other inputs, ``shot_valid`` has the
-least setup slack, 0.739 ns into ``u_shot_in.shot_ready``. In shift all
-data and scan ports meet their budgets with at least 20.17 ns of setup
-slack, and their hold at the fast corner is the same as in the functional
-mode to within 0.1 ps.
+Every port group meets its budget. ``piece_ready`` has the least setup
+slack, 0.245 ns at the slow corner from ``piece_ready[3]`` to a
+clock-gate enable of lane 3's output slot 0, and ``shot_valid`` follows
+with 0.431 ns into ``u_shot_in.shot_ready``. The worst setup path of the
+whole block at the typical (+1.483 ns) and fast (+2.178 ns) corners
+starts at ``piece_ready[2]``. In shift all data and scan ports meet
+their budgets with at least 20.06 ns of setup slack, and their hold at
+the fast corner is the same as in the functional mode to the
+picosecond.
 
 6 Pattern-check feedthrough
 ===========================
@@ -359,14 +384,15 @@ cycles and no back-pressure, and a chain of blocks on the bus must
 count those two cycles for this one. A core reset clears both stages, and
 the outputs read zero for two edges after the reset ends.
 
-In the final database the first stage stands at y 1504.4 to 1553.6 um and
-the second at y 510.3 to 540.5 um, both within x 53.8 to 328.8 um and
-under the feedthrough pins. The three wire segments, from the north pins
-to the first stage, between the stages and from the second stage to the
-south pins, are about 530 um, 1,000 um and 525 um long. Inputs and outputs
-have a budget of 3.3 ns (section 5.1). The sign-off run met it with
-1.73 ns on the inputs and 2.19 ns on the outputs at the slow corner, and
-held with 0.11 ns and 0.24 ns at the fast corner.
+In run 47's final database the cells of the first stage stand at
+y 1515.8 to 1553.6 um and those of the second at y 510.3 to 544.3 um,
+both within x 53.8 to 345.6 um and under the feedthrough pins. The
+three wire segments, from the north pins to the first stage, between the
+stages and from the second stage to the south pins, are about 525 um,
+1,000 um and 525 um long. Inputs and outputs have a budget of 3.3 ns
+(section 5.1). Sign-off 13 met it with 1.79 ns on the inputs and
+2.18 ns on the outputs at the slow corner, and held with 0.28 ns and
+0.20 ns at the fast corner.
 
 7 Scan
 ======
@@ -377,27 +403,27 @@ held with 0.11 ns and 0.24 ns at the fast corner.
 Scan is full. Every flop of the block is on one of eight chains, and chain
 n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains are stitched
 after global placement in a serpentine over horizontal strips of 40 um,
-seven on ``clk`` and one on ``axi_aclk``. Their lengths in the flow's scan
+seven on ``clk`` and one on ``axi_aclk``. Their lengths in run 47's scan
 report are listed in the following table.
 
 =====  ============  ======
 Chain  Clock         Flops
 =====  ============  ======
-0      ``clk``       1,780
-1      ``clk``       1,780
-2      ``clk``       1,780
-3      ``clk``       1,780
-4      ``clk``       1,780
-5      ``clk``       1,780
-6      ``clk``       1,781
+0      ``clk``       1,860
+1      ``clk``       1,860
+2      ``clk``       1,860
+3      ``clk``       1,860
+4      ``clk``       1,860
+5      ``clk``       1,860
+6      ``clk``       1,861
 7      ``axi_aclk``  89
-total                12,550
+total                13,110
 =====  ============  ======
 
-The macros are on no chain. A load of the longest chain takes 1,781 shift
-cycles, 71.2 us at 40 ns. The project's scan check shifted 128 bits
-through each chain of the final netlist and received them as sent, after
-exactly the number of cycles in the table.
+The macros are on no chain. A load of the longest chain takes 1,861 shift
+cycles, 74.4 us at 40 ns. The project's scan check shifted 128 bits
+through each chain of run 47's final netlist and received them as sent,
+after exactly the number of cycles in the table.
 
 7.2 Modes
 ---------
@@ -416,7 +442,7 @@ shift       1            1              40 for both             16.0 ns
 straight from the pins. ``scan_en`` is the test enable of every clock gate
 and holds the macros disabled. A capture cycle, with ``scan_mode`` high
 and ``scan_en`` low, is not a mode of the constraints, and its timing is
-not yet measured. The sign-off run compared the netlists for equivalence
+not yet measured. Sign-off 13 compared the netlists for equivalence
 with ``scan_en`` and ``scan_mode`` at 0 and left the scan outputs out.
 
 8 Power
@@ -433,22 +459,22 @@ stripes at a pitch of 60 um on TopMetal1 (north-south) and TopMetal2
 of the ring, at sixths of the die width. The taps written by the power
 grid stage, which equal the sources of the sign-off configuration, are
 listed in the following table with the current that each carries in the
-static analysis of section 8.2. Each tap is a 5 um square on TopMetal2
-centred on its point.
+static analysis of section 8.2 (run 47, sign-off 13). Each tap is a 5 um
+square on TopMetal2 centred on its point.
 
 ====  =====  ========  ========  ============
 Rail  Edge   x (um)    y (um)    Current (mA)
 ====  =====  ========  ========  ============
-VDD   north  515.36    2051.42   43.6
-VDD   north  1546.08   2051.42   48.9
-VDD   north  2576.80   2051.42   47.1
-VDD   south  1030.72   8.68      54.7
-VDD   south  2061.44   8.68      59.0
-VSS   north  1030.72   2044.42   52.2
-VSS   north  2061.44   2044.42   56.7
-VSS   south  515.36    15.68     44.9
-VSS   south  1546.08   15.68     51.4
-VSS   south  2576.80   15.68     48.1
+VDD   north  515.36    2051.42   44.8
+VDD   north  1546.08   2051.42   49.9
+VDD   north  2576.80   2051.42   48.3
+VDD   south  1030.72   8.68      55.4
+VDD   south  2061.44   8.68      59.7
+VSS   north  1030.72   2044.42   53.8
+VSS   north  2061.44   2044.42   57.8
+VSS   south  515.36    15.68     45.6
+VSS   south  1546.08   15.68     52.0
+VSS   south  2576.80   15.68     48.8
 ====  =====  ========  ========  ============
 
 The top-level grid must connect at these points. Sign-off computed the
@@ -458,40 +484,47 @@ or at fewer of them, is not covered by the figures of section 8.2.
 8.2 Static drop
 ---------------
 
-The static drop of the final database is listed in the following table.
-The power is that of the ``+test=virus`` workload at the typical corner,
-303.92 mW, of which 100.1 mW is clock power and 88.3 mW macro power. The
-limit of 2% at 1.25 times the power-virus power is held as 1.6% at that
-power, because static drop is linear in current.
+The static drop of run 47's final database in sign-off 13 is listed in
+the following table. The power is that of the ``+test=virus`` workload
+at the typical corner, 309.6 mW, of which 106.4 mW is clock power and
+88.3 mW macro power. The limit of 2% at 1.25 times the power-virus power
+is held as 1.6% at that power, because static drop is linear in current.
 
 ====  ========  ===========  =========  ==================================================
 Rail  Drop (%)  Drop (mV)    Limit (%)  Worst point (um)
 ====  ========  ===========  =========  ==================================================
-VDD   1.550     18.6         1.6        2562.00, 660.99 (clock buffer 53 um below lane 2's
-                                        held-piece bank 2)
-VSS   1.480     17.8         1.6        1762.40, 1360.90 (lane 1's held-piece bank 1)
+VDD   1.571     18.9         1.6        1441.88, 1017.27 (clock buffer
+                                        ``clkbuf_clk_macro_column_2`` between shot-buffer
+                                        banks 0 and 1)
+VSS   1.508     18.1         1.6        1441.88, 1020.30 (the same buffer)
 ====  ========  ===========  =========  ==================================================
 
-Both worst points lie far from the taps, 822 um (VDD) and 746 um (VSS)
-from the nearest one. Each rail carries 253.3 mA in all (303.92 mW at
-1.20 V), and a single tap carries 43.6 to 59.0 mA (section 8.1).
-Electromigration against a limit and dynamic drop are not yet measured.
+Both worst points lie in the middle of the die, 1,039 um (VDD) and
+1,010 um (VSS) from the nearest tap. Scaled to 1.25 times the power, the
+drop is 1.964% on VDD and 1.884% on VSS against the 2% of the
+requirement. VDD keeps 0.35 mV of margin, so it reaches the limit at
+1.8% more power than the workload gives. Each rail carries 258.0 mA in
+all (309.6 mW at 1.20 V), and a single tap carries 44.8 to 59.7 mA
+(section 8.1). Electromigration against a limit and dynamic drop are not
+yet measured. The grid, its taps and its method are described in the
+power grid description (Leerfish-SPL power grid).
 
 9 Layers
 ========
 
 The block uses all seven metal layers of the kit as listed in the following
-table, with the signal wire of the sign-off run.
+table, with the signal wire of run 47's final database as sign-off 13
+measured it.
 
 =========  ================================================  ========
 Layer      Use in the block                                  Signal
                                                              wire (m)
 =========  ================================================  ========
 Metal1     cell rails (0.44 um) and cell pins                0
-Metal2     signals, north and south pins                     1.52
-Metal3     signals, east and west pins                       3.34
-Metal4     signals, macro supply pins                        1.55
-Metal5     signals, supply stripes over the macros (2 um at  2.33
+Metal2     signals, north and south pins                     1.47
+Metal3     signals, east and west pins                       3.31
+Metal4     signals, macro supply pins                        1.35
+Metal5     signals, supply stripes over the macros (2 um at  2.21
            a pitch of 30 um)
 TopMetal1  supply ring (east and west) and mesh              0
 TopMetal2  supply ring (north and south), mesh and taps      0
@@ -501,7 +534,7 @@ Signals route on Metal2 to Metal5. The macros block Metal1 to Metal4, so
 over a macro row a signal runs east-west on Metal5, and north-south wires
 use the west column or the channels between the macros.
 
-No layer is left free over the block. The abstract LEF of the final
+No layer is left free over the block. The abstract LEF of run 47's final
 database carries an obstruction over the whole outline on all seven layers
 from Metal1 to TopMetal2, because it is written with the occupied layers
 bloated, so top-level wires must route around the block. The LEF draws the
@@ -510,11 +543,12 @@ VDD and VSS pins on Metal1, Metal5, TopMetal1 and TopMetal2.
 10 Hand-off views
 =================
 
-``make views`` writes the hand-off views from the flow's final database
-to ``build/flow/views``. It needs ``build/flow/final.gds`` and runs after
-``make signoff``, which builds the back end and runs sign-off and the
-project's own checks. ``make signoff`` ends with an error when sign-off
-fails or one of the own checks fails, as the clock check does on the final
+No view is kept in the repository. ``make views`` writes the hand-off
+views from the flow's final database to ``build/flow/views``. It needs
+``build/flow/final.gds`` and runs after ``make signoff``, which builds
+the back end and runs sign-off and the project's own checks. ``make
+signoff`` ends with an error when sign-off fails or one of the own
+checks fails, as the clock and utilization checks do on run 47's final
 database (section 11), so the views are made by a second command rather
 than as a second goal of the same make:
 
@@ -526,8 +560,8 @@ than as a second goal of the same make:
 Each view is written in an OpenROAD session of its own (``VIEW`` set to
 ``abstract``, ``slow``, ``typ`` or ``fast``), because with several corners
 loaded the fast model would take the slow clock-to-output. The views of
-the final database took about 6 minutes. They are listed in the following
-table.
+run 47's final database took about 6 minutes. They are listed in the
+following table.
 
 ===============================  ===============================================
 File                             Content
@@ -536,7 +570,7 @@ File                             Content
 ``leerfish_spl.lef``             abstract, SIZE 3092.16 BY 2061.36, CLASS BLOCK,
                                  908 signal pins, VDD and VSS, obstructions on
                                  all layers
-``leerfish_spl.v``               final netlist, 324,283 instances with fill
+``leerfish_spl.v``               final netlist, 327,860 instances with fill
 ``leerfish_spl_func.sdc``        functional constraints, written after the
                                  clock trees
 ``leerfish_spl_shift.sdc``       shift constraints, written the same way
@@ -546,7 +580,7 @@ File                             Content
 ``_typ.lib``, ``_fast.lib``      corner
 ===============================  ===============================================
 
-The GDS in the views of the final database equals the flow's
+The GDS in the views of run 47 equals the flow's
 ``build/flow/final.gds`` byte for byte. The corners take the cell
 libraries at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The kit's
 macro library has no fast corner at -40 C, so the fast model uses the
@@ -563,90 +597,125 @@ the following points.
 - The SDC views name a register inside the block as the reference of each
   port delay, so they apply only together with the netlist. They are
   written in one session at the slow corner without parasitics, and name
-  ``g_lane[3].u_lane.u_grid.field_high_x_q[17]`` for ``clk`` and
-  ``u_axi_reset_sync.stage1`` for ``axi_aclk``. With sign-off's
-  extraction these registers lie within 0.04 ns of the mean arrival at
-  every corner. With the Liberty models the same budgets count from the
-  mean arrival of section 3.2.
-- The Liberty area of 5,715,115.5 um2 is not the outline area of
+  ``g_lane[2].u_lane.u_piece_out.slot0_data[97]`` for ``clk`` and
+  ``u_axi_reset_sync.stage1`` for ``axi_aclk``. With sign-off 13's
+  extraction the ``clk`` register sees its clock 0.080 ns (slow),
+  0.057 ns (typical) and 0.041 ns (fast) before the mean arrival, and
+  the ``axi_aclk`` register lies within 0.007 ns of it. With the Liberty
+  models the same budgets count from the mean arrival of section 3.2.
+- The Liberty area of 5,711,507.5 um2 is not the outline area of
   6,374,054.9 um2. The floorplan takes the size from the LEF.
 
 The model writer leaves out the derates of the constraints (0.95 early and
 1.05 late), so the Liberty models hold the block's timing without on-chip
-variation. They were compared with flat timing of the final database per
-port group and corner, with the method of record "Run 18 hand-off views
-against the block's timing and floorplan", section 2. All 78 figures
-differ by more than the comparison's tolerance of 20 ps, and every
-difference makes the model optimistic. The largest difference of each
-kind of figure at each corner is listed in the following table in ps.
+variation. They were compared with flat timing of run 47's final database
+per port group and corner (record "Run 47 hand-off views against the
+block's timing", sections 2 and 3). Without the derates every setup and
+hold figure of the inputs equals the model's to the picosecond, and the
+outputs arrive 4 to 36 ps later in the flat block than in the models.
+With the derates all 78 figures differ by more than the comparison's
+tolerance of 20 ps. The margin that a top-level tool must add at the
+block's ports for each group and corner is listed in the following table
+in ps. It is the flat figure with the derates less the Liberty figure,
+for the worst pin of the group. A positive setup or hold figure widens
+the window in which the input must be stable. A positive maximum delays
+the latest output, and a negative minimum advances the earliest one.
 
-==================================  ====  ===  ====
-Figure                              slow  typ  fast
-==================================  ====  ===  ====
-input setup                         308   199  137
-input hold                          235   145  116
-output, latest arrival              298   188  130
-output, earliest arrival            217   145  103
-==================================  ====  ===  ====
+=================  ============  ======  ====  =======  ====
+Ports              Clock         Figure  Slow  Typical  Fast
+=================  ============  ======  ====  =======  ====
+``rst_n``          ``clk``       setup   +134  +88      +62
+``axi_aresetn``    ``axi_aclk``  setup   +157  +97      +65
+``shot_*``         ``clk``       setup   +270  +171     +114
+``shot_*``         ``clk``       hold    +150  +101     +73
+``shot_*``         ``clk``       max     +187  +120     +81
+``shot_*``         ``clk``       min     -145  -95      -66
+``piece_*``        ``clk``       setup   +204  +126     +85
+``piece_*``        ``clk``       hold    +165  +108     +75
+``piece_*``        ``clk``       max     +199  +130     +90
+``piece_*``        ``clk``       min     -120  -82      -58
+``pchk_in_*``      ``clk``       setup   +181  +117     +81
+``pchk_in_*``      ``clk``       hold    +166  +108     +75
+``pchk_out_*``     ``clk``       max     +237  +150     +101
+``pchk_out_*``     ``clk``       min     -147  -97      -67
+``axi_*``          ``axi_aclk``  setup   +225  +139     +94
+``axi_*``          ``axi_aclk``  hold    +169  +104     +70
+``axi_*``          ``axi_aclk``  max     +221  +137     +90
+``axi_*``          ``axi_aclk``  min     -143  -91      -62
+``scan_*``         ``axi_aclk``  setup   +189  +117     +79
+``scan_*``         ``axi_aclk``  hold    +189  +117     +78
+``scan_*``         ``axi_aclk``  max     +197  +121     +80
+``scan_*``         ``axi_aclk``  min     -160  -100     -68
+``scan_*``         ``clk``       setup   +171  +110     +80
+``scan_*``         ``clk``       hold    +150  +97      +67
+``scan_*``         ``clk``       max     +268  +172     +117
+``scan_*``         ``clk``       min     -161  -106     -74
+=================  ============  ======  ====  =======  ====
 
-The largest setup differences are on the ``shot_*`` inputs at every
-corner. The models therefore ask less setup and hold time of every input
-than the block needs, and they put the latest output arrival too early and
-the earliest too late. A top-level check with the models must keep a
-margin at the block's ports of at least 0.31 ns at the slow corner,
-0.20 ns at the typical corner and 0.14 ns at the fast corner, on setup and
-hold alike. Otherwise the block must be timed flat at the top level, with
-the netlist, the SPEF of the corner and the SDC of the mode, which carries
-the derates. How a top-level tool's own derate acts on the models was not
-checked.
+Every figure makes the models optimistic. The largest are the setup of
+the ``shot_*`` inputs (+270 ps) and the latest ``scan_out`` of the
+``clk`` chains (+268 ps) at the slow corner. A top-level check with the
+models must therefore keep at the block's ports the margin of its group
+in the table, and at least 0.27 ns at the slow corner, 0.17 ns at the
+typical corner and 0.12 ns at the fast corner where it keeps one margin
+for all ports. Otherwise the block must be timed flat at the top level,
+with the netlist, the SPEF of the corner and the SDC of the mode, which
+carries the derates. No model describes the shift mode. The scan ports
+read the same figures in shift as in the functional mode to within 1 ps,
+so a top-level shift check can use the functional models for them with
+the same margins. How a top-level tool's own derate acts on the models
+was not checked.
 
 11 Open items
 =============
 
-The sign-off run ended with the line below.
+Sign-off 13 ended with the line below.
 
 ::
 
-    SIGNOFF OPEN leerfish_spl (not signed off): 26 passed; open: slack, clocks, record; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS leerfish_spl: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The block is not signed off. No check failed outside the items that stand
-open, which are listed in the following table with the figures of the
-sign-off run.
+The block is signed off. Setup is met in the functional mode at the slow
+corner by 0.000136 ns, on lane 1's held-store offer loop from
+``g_lane[1].u_lane.u_held_store.pending_low[0]`` to ``offer_low[9]``.
+The flow's own extraction read the same slack as 0.00 ns in the final
+stage of run 47. The typical (+1.483 ns) and fast (+2.178 ns) corners
+and the shift mode (+1.175 ns at the slow corner, a recovery path from
+``rst_n``) pass with more. Hold passes at every corner, by 0.023 ns at
+the fast corner. Recovery has 1.127 ns of slack in the functional mode
+at the slow corner. The worst slew is 0.534 ns against 0.595 ns on
+``A_DIN[16]`` of shot-buffer bank 1, and the worst load 15.2 fF against
+64 fF on a ``B_DOUT`` pin of lane 1's held-piece bank 1. No net breaks an
+antenna rule, and routing has no open, short or rule violation. DRC ran
+the kit's main rules (no marker in 590 rules) without the extra rules
+and without density, and DRC and LVS do not look inside the macros. The
+record check does not apply to a run that writes its figures to the
+project's sign-off record.
+
+The items that stand open are listed in the following table with the
+figures of run 47.
 
 ==================  =======================================================================
 Item                Figure
 ==================  =======================================================================
-setup               -0.834 ns in the functional mode at the slow corner, on 73 of 26,646
-                    endpoints (TNS -8.56 ns), worst from
-                    ``u_regs.g_pass[1].sf_offset_y_value[0]`` to
-                    ``g_lane[1].u_lane.u_grid.cross_y`` on lane 1's grid. The typical
-                    (+1.203 ns) and fast (+1.975 ns) corners and the shift mode
-                    (+0.333 ns) pass.
-input budget        ``piece_ready`` -0.161 ns at the slow corner on 3 endpoints (section
-                    5.2), within the setup item
-port-register skew  0.589 ns against 0.5 ns for ``clk`` at the slow corner, 6 of 1,239 port
-                    registers over, worst ``u_shot_in.input_data[26]`` at 4.475 ns against
-                    the mean of 3.886 ns (section 3.2)
-record              no sign-off record row is written, since the block is not signed off
+own clock check     fails on three figures (slow corner, the flow's extraction, no
+                    derate). The register skew of ``clk`` is 0.503 ns (2.641 to 3.144 ns)
+                    against the own target of 0.30 ns. The macro clock pins lead the
+                    register median by 0.197 to 0.735 ns against 0.50 ± 0.15 ns. The
+                    clock net ``clknet_clk_macro_column_2`` drives 13 pins against 8
+                    (five clock buffers and eight antenna diodes).
+placed utilization  48.62% against the own band of 46% ± 2.5%, 0.12 points over, so the
+                    utilization check and the floorplan check fail. The final
+                    utilization is 53.87% (clock trees 3.89, hold 0.50, repair 0.71 and
+                    diodes 0.14 points over placement).
+Liberty models      no derates, so up to 0.27 ns (slow), 0.17 ns (typical) and 0.12 ns
+                    (fast) optimistic at the ports (section 10)
 ==================  =======================================================================
 
-Recovery, slew, capacitance, antenna, routing, DRC and LVS pass. Recovery
-has 0.116 ns of slack in the functional mode at the slow corner. The worst
-slew is 0.454 ns against 0.595 ns on ``A_ADDR[7]`` of lane 2's held-piece
-bank 1, and the worst load 22.0 fF against 64 fF on a ``B_DOUT`` pin of
-the shot buffer. No net breaks an antenna rule, and routing has no open,
-short or rule violation. DRC ran the kit's main rules (no marker in 590
-rules) without the extra rules and without density, and DRC and LVS do not
-look inside the macros. Hold passes at every corner, by 0.0036 ns at the
-fast corner.
-
-Of the project's own checks on the final database, the reset, scan,
-floorplan, tap and utilization checks pass (48.13% placed against
-46% ± 2.5%). The clock check fails on three figures. The register skew of
-``clk`` is 0.935 ns against the own target of 0.30 ns, widened on purpose
-by the setup-driven clock skew step (section 3.2). The macro clock pins
-lead the register median by 0.102 to 0.455 ns against 0.50 ± 0.15 ns, and
-the clock net ``clknet_clk_macro_column_2`` drives 13 pins against 8.
+The floorplan check stops at its utilization failure, so ``make
+signoff`` did not run the tap check after it. The tap check passes on
+run 47's taps when run on its own. Of the other own checks, the reset
+and scan checks pass.
 
 Electromigration, dynamic drop, the timing of a scan capture cycle and a
 full report of the paths between the two clocks are not yet measured.

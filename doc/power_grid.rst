@@ -56,7 +56,7 @@ Macro Metal5 to TopMetal1       TopVia1 4                           700     875
 ==============================  ==================================  ======  ======
 
 The shapes and counts were first read from run 18's final database.
-Run 32's final database (section 3) holds the same stripes, ring shapes
+Run 47's final database (section 3) holds the same stripes, ring shapes
 and connection counts.
 
 The sign-off IR check uses the kit's resistances, whatever the flow's
@@ -93,35 +93,39 @@ carries at the power of section 3.
 ====  =====  =======  =======  ============
 Rail  Edge   x (um)   y (um)   Current (mA)
 ====  =====  =======  =======  ============
-VDD   north  515.36   2051.42  43.6
-VDD   north  1546.08  2051.42  48.9
-VDD   north  2576.80  2051.42  47.1
-VDD   south  1030.72  8.68     54.7
-VDD   south  2061.44  8.68     59.0
-VSS   north  1030.72  2044.42  52.2
-VSS   north  2061.44  2044.42  56.7
-VSS   south  515.36   15.68    44.9
-VSS   south  1546.08  15.68    51.4
-VSS   south  2576.80  15.68    48.1
+VDD   north  515.36   2051.42  44.8
+VDD   north  1546.08  2051.42  49.9
+VDD   north  2576.80  2051.42  48.3
+VDD   south  1030.72  8.68     55.4
+VDD   south  2061.44  8.68     59.7
+VSS   north  1030.72  2044.42  53.8
+VSS   north  2061.44  2044.42  57.8
+VSS   south  515.36   15.68    45.6
+VSS   south  1546.08  15.68    52.0
+VSS   south  2576.80  15.68    48.8
 ====  =====  =======  =======  ============
 
-Each rail carries 253.3 mA in total, which is the block's power at
+Each rail carries 258.0 mA in total, which is the block's power at
 1.2 V.
 
 3 Workload and limit
 ====================
 
 The figures of sections 3 to 6 and the tap currents of section 2 come
-from sign-off 10 on run 32, except where a figure is marked as another
-run's. Run 32 is the whole sign-off build (``make signoff``) from a
-clean clone of commit d01e8f8, with 8 threads a stage, whose tree was
-brought to the content of commit f9dea39 before its repair stage (record
-"Runs 32 and 33", section 4). Every stage input up to routing is the
-same in the two commits, so a clean checkout of f9dea39 gives the same
-database. Timing is not signed off on that database, whose setup misses
-by 0.834 ns in the func mode at the slow corner. The grid has not
-changed since run 18, and every run since, the final one included, was
-timed on it.
+from sign-off 13 on run 47, except where a figure is marked as another
+run's. Run 47 is the whole sign-off build (``make signoff``) from a
+clean clone of commit 449fc08, with 8 threads a stage (record "Runs 44
+to 48", section 5). Its first sign-off run failed its slack check only
+on a stale pending row, with every slack figure met, and it was stopped.
+The clone was then moved to commit fc269bd, which only removes that row,
+and ``make signoff`` ran again without rebuilding any stage. That second
+run is sign-off 13, and it ended with SIGNOFF PASS.
+
+The grid has not changed since run 18, and run 47 holds the same grid
+(section 1). Timing was signed off in sign-off 13 on run 47, so after
+the last grid change (run 18), with setup met in the func mode at the
+slow corner (+0.000136 ns) and hold met at every corner (+0.023 ns at
+the fast corner).
 
 The drop is solved at the power of the power-virus workload
 (``+test=virus``). After 24 configuration writes it offers 5,000 shots
@@ -130,12 +134,12 @@ every feedthrough bit toggles on every cycle, and each of the 12
 held-piece macros is read and written on every cycle (20,000 reads and
 20,000 writes a macro). The three shot-buffer macros are written and
 read 5,000 times each, as fast as the lanes drain them. The shots are
-planned for 20,000 cycles and take 20,018 cycles of ``clk`` from the
+planned for 20,000 cycles and take 20,019 cycles of ``clk`` from the
 first shot offered to the last piece sent.
 
 The power check simulates the workload on the final netlist without cell
 delays, so glitches are not counted, and annotates the activity on every
-one of the 338,495 pins. The power is the mean over the whole simulation
+one of the 346,303 pins. The power is the mean over the whole simulation
 of 156.2 us, reset and configuration included. It is computed in the
 func mode at the typical corner (typ_1p20V_25C) with the typical
 extraction, with ``clk`` at 7.27 ns and ``axi_aclk`` at 14.54 ns.
@@ -145,17 +149,17 @@ The power is split in the following table.
 ==================  ==========
 Group               Power (mW)
 ==================  ==========
-Clock network       100.1
+Clock network       106.4
 SRAM macros         88.3
-Sequential          78.5
-Combinational       37.0
-Total               303.9
+Sequential          79.6
+Combinational       35.3
+Total               309.6
 ==================  ==========
 
 Each of the 12 held-store macros draws 7.19 to 7.24 mW and each of the
 three shot-buffer macros 0.55 to 0.56 mW, because the shot buffer is
 accessed only as fast as the lanes drain it. Internal power is
-238.5 mW, switching power 65.4 mW and leakage 0.03 mW.
+245.9 mW, switching power 63.7 mW and leakage 0.03 mW.
 
 The requirement is a static drop of at most 2% of the supply at 1.25
 times the power-virus power (specification "Leerfish-SPL multi-pass
@@ -170,15 +174,17 @@ The results are given in the following table at the workload's power,
 against 19.2 mV, and scaled to 1.25 times that power, against 24 mV.
 
 ====  ===================  ===================  ================
-Rail  At 303.9 mW          At 379.9 mW          Power at the
+Rail  At 309.6 mW          At 387.0 mW          Power at the
                                                 limit (mW)
 ====  ===================  ===================  ================
-VDD   18.60 mV, 1.550%     23.25 mV, 1.937%     313.8
-VSS   17.77 mV, 1.481%     22.21 mV, 1.851%     328.4
+VDD   18.86 mV, 1.571%     23.57 mV, 1.964%     315.3
+VSS   18.09 mV, 1.508%     22.61 mV, 1.884%     328.6
 ====  ===================  ===================  ================
 
-VDD keeps 0.60 mV of margin and VSS 1.43 mV. VDD reaches its limit at
-3.2% more power than the workload gives.
+The figures at 387.0 mW are the sign-off figures times 1.25, by the
+linear scaling above, and were not solved. VDD keeps 0.35 mV of margin
+and VSS 1.11 mV. VDD reaches its limit at 1.8% more power than the
+workload gives, against 3.2% in run 32 (sign-off 10).
 
 Every whole sign-off run on the present grid that measured the drop is
 listed in the following table with its record.
@@ -194,10 +200,14 @@ Sign-off  Run      VDD (%)  VSS (%)  Power (mW)  Record
 8         30       1.548    1.476    303         "Runs 27 to 30", section 6
 9         trial 3  1.548    1.477    303.5       "Runs 27 to 30", section 8
 10        32       1.550    1.481    303.9       "Runs 32 and 33", section 4
+11        37       1.561    1.503    307.4       "Runs 34 to 37", section 3
+12        43       1.584    1.55     312.7       "Runs 38 to 43", section 6
+13        47       1.571    1.508    309.6       "Runs 44 to 48", section 5
 ========  =======  =======  =======  ==========  ===============================
 
-Sign-off 3's record gives only the check's own figure, which is the
-larger drop of the two rails. It is listed under VDD, whose drop is the
+Sign-off 12's record gives VSS to two decimals only. Sign-off 3's
+record gives only the check's own figure, which is the larger drop of
+the two rails. It is listed under VDD, whose drop is the
 larger in every other run. Sign-off 4 (run 21) is missing because its
 IR check had not ended when its record was written (record "Runs 20 to
 23", section 4). Sign-off 1 read 1.48% and 1.40% at 284 mW on run 14
@@ -214,34 +224,36 @@ worst drop in each 10 um square, and the contours are drawn every 1 mV.
    :width: 100%
 
    Static drop of VDD (left) and VSS (right) at the power-virus power
-   of 303.9 mW, run 32, sign-off 10. The triangles are the rail's taps,
+   of 309.6 mW, run 47, sign-off 13. The triangles are the rail's taps,
    and the cross is the worst node with circles of 100 and 300 um around
    it. Macros are outlined and filled with the drop at their supply pins.
 
 Both rails show the same pattern. The drop rises from the taps towards
 the middle of the die and is highest where the macro rows and the lane
-logic draw their current farthest from a tap of the rail. The median
-drop by distance from the nearest tap of the rail is given in the
+logic draw their current farthest from a tap of the rail. In run 47 the
+worst node of both rails is the same clock buffer in the middle of the
+die, about 1,000 um from the nearest tap of each rail. The median drop
+by distance from the nearest tap of the rail in run 47 is given in the
 following table.
 
 ==================  ========  ========
 Distance from tap   VDD (mV)  VSS (mV)
 ==================  ========  ========
-0 to 100 um         7.55      7.52
-100 to 300 um       12.26     11.99
-300 to 600 um       14.39     13.91
-600 to 900 um       16.35     15.56
-900 to 1400 um      17.15     16.15
+0 to 100 um         7.75      7.63
+100 to 300 um       12.62     12.19
+300 to 600 um       14.67     14.18
+600 to 900 um       16.59     15.84
+900 to 1400 um      17.17     16.32
 ==================  ========  ========
 
-Even the cells nearest a tap see 6.1 mV (VDD) and 6.0 mV (VSS), spent in
-the ring and stripes around a tap that takes 43.6 to 59.0 mA through a
+Even the cells nearest a tap see 6.3 mV (VDD) and 6.1 mV (VSS), spent in
+the ring and stripes around a tap that takes 44.8 to 59.7 mA through a
 5 um square. Only a small part of the drop is local. At the mean stack
-current (the rail current of section 2 over 10,046 VDD stacks, 25 uA) a
+current (the rail current of section 2 over 10,046 VDD stacks, 26 uA) a
 rail stack drops 0.2 mV, and the rails between stacks much less.
 
 The worst node of each rail is described in the following table, for
-run 32 (sign-off 10) and for run 18 (sign-off 2). The ring median is that
+run 47 (sign-off 13) and for run 32 (sign-off 10). The ring median is that
 of every cell terminal 100 to 300 um from the worst node, and the bump
 rank places the worst node's 20 um square among all squares of the die
 by its height over its own ring. Cell power near the worst node is also
@@ -249,36 +261,43 @@ given as a multiple of the mean power density of the standard cells over
 the core.
 
 ============================  ==========================  ==========================  ==========================  ==========================
-Item                          VDD, run 32                 VDD, run 18                 VSS, run 32                 VSS, run 18
+Item                          VDD, run 47                 VDD, run 32                 VSS, run 47                 VSS, run 32
 ============================  ==========================  ==========================  ==========================  ==========================
-Worst drop                    18.60 mV (1.550%)           17.96 mV (1.497%)           17.77 mV (1.481%)           17.02 mV (1.418%)
-Place (um)                    (2562.00, 660.99)           (2741.52, 668.55)           (1762.40, 1360.90)          (2184.24, 1398.21)
-Cell named by sign-off        ``clkbuf_leaf_115_clk``,    ``clkbuf_0_g_lane[2].``     ``g_lane[1].u_lane.``       ``clkbuf_0_g_lane[1].``
-                              an ``sg13g2_buf_16`` leaf   ``u_lane.u_held_store.``    ``u_held_store.u_bank1.``   ``u_lane.u_held_store.``
-                              clock buffer of four clock  ``delay1_clock_clone351``   ``u_macro_843``, a tie-low  ``delay1_clock_clone494``
-                              gates of lane 2's held                                  cell of that macro
-                              store
-Band                          lanes 2 and 3, 53 um        lanes 2 and 3, 46 um        lanes 0 and 1, 14 um        lanes 0 and 1, 52 um
-                              south of lane 2's           south of lane 2's           north of lane 1's           north of lane 1's
-                              held-store bank 2 macro     held-store bank 2 macro     held-store bank 1 macro     held-store bank 1 macro
-Nearest tap of the rail       822 um (2061.44, 8.68)      948 um (2061.44, 8.68)      746 um (2061.44, 2044.42)   658 um (2061.44, 2044.42)
-Median within 100 um          18.10 mV                    17.51 mV                    16.78 mV                    16.16 mV
-Median of the 100 to 300 um   17.69 mV                    17.04 mV                    16.10 mV                    15.47 mV
+Worst drop                    18.86 mV (1.571%)           18.60 mV (1.550%)           18.09 mV (1.508%)           17.77 mV (1.481%)
+Place (um)                    (1441.88, 1017.27)          (2562.00, 660.99)           (1441.88, 1020.30)          (1762.40, 1360.90)
+Cell named by sign-off        ``clkbuf_clk_macro_``       ``clkbuf_leaf_115_clk``,    ``clkbuf_clk_macro_``       ``g_lane[1].u_lane.``
+                              ``column_2``, an            an ``sg13g2_buf_16`` leaf   ``column_2``, the same      ``u_held_store.u_bank1.``
+                              ``sg13g2_buf_8`` of the     clock buffer of four clock  cell as on VDD              ``u_macro_843``, a tie-low
+                              macro clock tree            gates of lane 2's held                                  cell of that macro
+                                                          store
+Band                          shot-buffer row, in the     lanes 2 and 3, 53 um        shot-buffer row, in the     lanes 0 and 1, 14 um
+                              channel between banks 0     south of lane 2's           channel between banks 0     north of lane 1's
+                              and 1, 11 um below the row  held-store bank 2 macro     and 1, 11 um below the row  held-store bank 1 macro
+Nearest tap of the rail       1039 um (1546.08, 2051.42)  822 um (2061.44, 8.68)      1010 um (1546.08, 15.68)    746 um (2061.44, 2044.42)
+Median within 100 um          17.83 mV                    18.10 mV                    17.06 mV                    16.78 mV
+Median of the 100 to 300 um   17.83 mV                    17.69 mV                    17.02 mV                    16.10 mV
 ring
-Worst over the ring           0.91 mV                     0.92 mV                     1.66 mV                     1.55 mV
-Bump rank                     475 of 10,969               471 of 10,969               8 of 11,198                 7 of 11,198
-Cells within 0.25 mV of       430, over 1150 x 360 um     411, over 590 x 390 um      139, over 350 x 360 um      105, over 560 x 220 um
+Worst over the ring           1.02 mV                     0.91 mV                     1.07 mV                     1.66 mV
+Bump rank                     207 of 10,969               475 of 10,969               95 of 11,198                8 of 11,198
+Cells within 0.25 mV of       354, over 1400 x 370 um     430, over 1150 x 360 um     94, over 920 x 340 um       139, over 350 x 360 um
 worst
-Cells within 0.5 mV of worst  4,779, over 1890 x 450 um   3,105, over 1230 x 610 um   1,020, over 1380 x 480 um   1,096, over 1180 x 410 um
-Die median                    15.73 mV                    14.91 mV                    14.95 mV                    13.93 mV
-Cell power within 100 um      2.12 mW, 1.5 times          2.08 mW, 1.6 times          1.69 mW, 1.2 times          2.96 mW, 2.2 times
+Cells within 0.5 mV of worst  4,069, over 1840 x 480 um   4,779, over 1890 x 450 um   1,642, over 2580 x 500 um   1,020, over 1380 x 480 um
+Die median                    15.92 mV                    15.73 mV                    15.17 mV                    14.95 mV
+Cell power within 100 um      1.66 mW, 1.1 times          2.12 mW, 1.5 times          1.62 mW, 1.1 times          1.69 mW, 1.2 times
 ============================  ==========================  ==========================  ==========================  ==========================
 
-In run 32 the cells within 100 um of the VDD node draw most of their
+In run 47 the cells within 100 um of the worst node draw about two
+thirds of their power in clock buffers (43 cells and 1.08 mW for VDD, 39
+cells and 1.05 mW for VSS), and most of the rest in flip-flops (63 cells,
+0.26 mW, and 58 cells, 0.24 mW) and in buffers and inverters (0.23 mW).
+The macros in reach are shot-buffer banks 0 and 1, 75 to 78 um away,
+which draw 0.56 mW each.
+
+In run 32 the cells within 100 um of the VDD node drew most of their
 power in clock buffers (46 cells, 0.96 mW) and flip-flops (144 cells,
 0.91 mW). At the VSS node the clock buffers (23 cells, 0.56 mW) and
-flip-flops (52 cells, 0.53 mW) draw about two thirds, and buffers,
-inverters and logic gates most of the rest. The macro in reach draws
+flip-flops (52 cells, 0.53 mW) drew about two thirds, and buffers,
+inverters and logic gates most of the rest. The macro in reach drew
 7.19 mW at the VDD node and 7.24 mW at the VSS node.
 
 Run 18's worst nodes were studied further from sign-off 2's output
@@ -325,8 +344,8 @@ at the VSS node over its whole 703 um width.
 No change has been made to the grid for a hot spot, and none is
 proposed, so there are no figures from before and after such a change.
 The drop of both rails in each sign-off run is given in section 3.
-Neither worst node is a hot spot, in run 18 or in run 32.
-Both lie on the broad far-from-tap plateau of their rail.
+Neither worst node is a hot spot, in run 18, run 32 or run 47.
+Each lies on the broad far-from-tap plateau of its rail.
 
 In run 18 the VDD worst node's bump over its ring was exceeded by 470
 other squares of the die. The VSS worst node sat on a ridge of clock
@@ -338,12 +357,20 @@ than 0.5 mV. The largest local bumps of the die (1.8 mV on VDD and
 2.3 mV on VSS) were at the port input buffers in the north-west corner,
 where the drop was only 11.7 and 15.0 mV.
 
-Run 32 gives the same picture (section 4). On both rails the cells
-within 0.5 mV of the worst spread over more than 1,300 um, so no local
-change could lower either figure by as much as 0.5 mV. The
-largest local bumps are 1.74 mV on VDD at (1190, 630), where the drop is
-18.32 mV, and 1.77 mV on VSS at (210, 2030) in the north-west corner,
-where it is 15.68 mV.
+Run 32 gave the same picture. On both rails the cells within 0.5 mV of
+the worst spread over more than 1,300 um, and the largest local bumps
+were 1.74 mV on VDD at (1190, 630), where the drop was 18.32 mV, and
+1.77 mV on VSS at (210, 2030) in the north-west corner, where it was
+15.68 mV.
+
+Run 47 does too (section 4). Its worst node lies in the middle of the
+die, midway between the taps of the north and south edges, and it
+rises only 1.02 mV (VDD) and 1.07 mV (VSS) over its ring. The cells
+within 0.5 mV of the worst spread over 1,840 um on VDD and 2,580 um on
+VSS, so no local change could lower either figure by as much as 0.5 mV.
+The largest local bumps are 1.34 mV on VDD at (2150, 1410), where the
+drop is 17.38 mV, and 2.11 mV on VSS at (210, 1510) in the west column,
+where it is 17.61 mV.
 
 The drop is set by the five taps of each rail and by the TopMetal mesh
 that carries the current from them to the macro rows. It falls with more
@@ -356,5 +383,12 @@ TopMetal mesh, and hardly with local straps inside the block.
 The check is static, at the typical corner, with each tap an ideal
 source. Dynamic drop was not computed. The tap currents and the segment
 currents of the grid were not judged against electromigration limits.
-The largest segment current in run 32 is 30.6 mA on VDD and 30.4 mA on
+The largest segment current in run 47 is 31.0 mA on VDD and 31.1 mA on
 VSS.
+
+While sign-off 13 ran, a VDD result in its IR folder, written before
+its final VDD solve, read 28.0 mV (2.33%) with the tap at (2061.44, 8.68)
+carrying 2.5 mA. The final solve of the same check reads 18.86 mV
+(1.571%) with every tap between 44.8 and 59.7 mA. The earlier result
+was not traced to its cause. With 0.35 mV of margin on VDD, the drop
+deserves a second solve whenever the grid or the workload changes.
