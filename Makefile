@@ -2,7 +2,7 @@
 # Makefile: leerfish_spl build targets
 # ----------------------------------------------------------------------------
 
-.PHONY: ci model-test vectors bench synth scan floorplan pdn global-place place route-trial check-floorplan check-global-place picture \
+.PHONY: ci ci-flow model-test vectors bench synth scan floorplan pdn global-place place route-trial check-floorplan check-global-place picture \
         picture-final ir-map early \
         views signoff clean held-store-compare sustained power-virus
 
@@ -14,8 +14,14 @@ include checks/Makefile.checks
 # ----------------------------------------------------------------------------
 
 # The flow part stops at global placement; detailed placement, repair and
-# routing are left to make signoff
-ci: model-test vectors bench global-place check-global-place early
+# routing are left to make signoff. The sign-off checks of the sources and
+# the flow part run side by side, after the vectors are regenerated, since
+# the bench reads them.
+ci: model-test vectors
+	$(MAKE) --no-print-directory -j2 bench ci-flow
+
+ci-flow: global-place
+	$(MAKE) --no-print-directory check-global-place early
 
 model-test:
 	python3 -m unittest discover -s model
