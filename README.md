@@ -87,6 +87,9 @@ in sits outside the project's working area; the limits file is the one
 that CI compares. Release 1.0 was commit c6e9883 (run 32, sign-off 10,
 not signed off).
 
+Release 1.1 is commit 3dd0955; the commit after it adds only this
+sentence.
+
 The hand-off views are built by `make views` from the final database
 after `make signoff` and are not committed. On run 47 they took about six
 minutes; their comparison with the block's own timing is in
