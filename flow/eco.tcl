@@ -175,11 +175,12 @@ report_eco $eco_report "after repair_design"
 lassign [electrical_faults] slew_faults cap_faults
 eco_note "  slew faults $slew_faults, capacitance faults $cap_faults"
 
-# A margin of 0.1 ns, since the changed nets read worse once routed: on
-# run 39 the pass met setup on its estimates and read -0.14 ns routed
-# without the margin, -0.11 ns with it.
+# A margin of 0.2 ns, since the changed nets read worse once routed: on
+# run 45's routed block the pass read -0.088 ns at sign-off with 0.1 ns
+# and +0.08 ns routed and extracted with 0.2 ns (trial B), since the other
+# paths that it sizes shorten the worst one's loads too.
 if {[catch {repair_timing -setup -repair_tns 100 -max_iterations 300 -skip_buffering \
-        -skip_buffer_removal -skip_gate_cloning -setup_margin 0.1} message]} {
+        -skip_buffer_removal -skip_gate_cloning -setup_margin 0.2} message]} {
     eco_note "repair_timing -setup stopped: $message"
 }
 report_eco $eco_report "after repair_timing -setup, sizing only"

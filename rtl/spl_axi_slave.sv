@@ -64,10 +64,11 @@ module spl_axi_slave (
 
   assign write_waiting = axi_awvalid & axi_wvalid;
 
-  // A valid stays high until its ready, so a raised ready always completes
-  // the transfer on the next edge.
-  assign write_taken = write_ready;
-  assign read_taken  = read_ready;
+  // A transfer is taken only on an edge where its ready and valid are both
+  // high. A master may drop valid with a raised ready only in the AXI reset,
+  // which reaches this slave through its synchronizer an edge later.
+  assign write_taken = write_ready & write_waiting;
+  assign read_taken  = read_ready & axi_arvalid;
 
   always_ff @(posedge axi_aclk or negedge axi_reset_n) begin
     if (!axi_reset_n) begin

@@ -210,7 +210,7 @@ module spl_cut (
   logic        context_valid;
   logic        context_parity;
   logic [23:0] context_column;
-  logic [24:0] context_next;
+  logic [23:0] context_next;
   logic [23:0] start_column;
   logic        same_column;
   logic        next_column;
@@ -218,7 +218,7 @@ module spl_cut (
 
   assign start_column = delta_x & ~subfield_mask;
   assign same_column  = context_valid && (start_column == context_column);
-  assign next_column  = context_valid && ({1'b0, start_column} == context_next);
+  assign next_column  = context_valid && (start_column == context_next);
 
   // Bit h closes the entries whose index[7] is h
   always_comb begin
@@ -262,7 +262,8 @@ module spl_cut (
     end else begin
       context_parity <= start_parity;
       context_column <= start_column;
-      context_next   <= {1'b0, start_column} + {1'b0, subfield_bit};
+      // Column c + 1 modulo 2^(24-s): the column after the last is column 0
+      context_next   <= start_column + subfield_bit;
     end
   end
 
