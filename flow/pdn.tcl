@@ -49,6 +49,112 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # ----------------------------------------------------------------------------
+# Top metal straps
+# ----------------------------------------------------------------------------
+
+# A strap 15 um beside each TopMetal1 and TopMetal2 stripe, joined to the
+# crossing top metal of its net but not to the rails. The power-virus drop
+# builds up along the stripes from the taps, and straps without rail stacks
+# take no Metal2 to Metal5 tracks from the signals. A strap that would come
+# within 5 um of the ring is left out.
+proc top_boxes {layer} {
+    set boxes {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+                    lappend boxes [list $net_name $swire $box]
+                }
+            }
+        }
+    }
+    return $boxes
+}
+
+proc top_via {net_name width} {
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getBlockVia]
+            if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "TopMetal1"
+                    && [[$via getTopLayer] getName] eq "TopMetal2"
+                    && [$box getDX] == $width && [$box getDY] == $width} {
+                return $via
+            }
+        }
+    }
+    error "no $width by $width TopVia2 array found on $net_name"
+}
+
+proc add_straps {layer cross_layer vertical width step clearance} {
+    set half [expr {$width / 2}]
+    set added 0
+    set boxes [top_boxes $layer]
+    set crossing [top_boxes $cross_layer]
+    foreach entry $boxes {
+        lassign $entry net_name swire box
+        set long [expr {$vertical ? [$box getDY] : [$box getDX]}]
+        set wide [expr {$vertical ? [$box getDX] : [$box getDY]}]
+        if {$wide != $width || $long < $wide} {
+            continue
+        }
+        if {$vertical} {
+            set center [expr {([$box xMin] + [$box xMax]) / 2 + $step}]
+            set rect [list [expr {$center - $half}] [$box yMin] [expr {$center + $half}] [$box yMax]]
+        } else {
+            set center [expr {([$box yMin] + [$box yMax]) / 2 + $step}]
+            set rect [list [$box xMin] [expr {$center - $half}] [$box xMax] [expr {$center + $half}]]
+        }
+
+        set blocked 0
+        foreach other $boxes {
+            set near [lindex $other 2]
+            set low [expr {$vertical ? [$near xMin] : [$near yMin]}]
+            set high [expr {$vertical ? [$near xMax] : [$near yMax]}]
+            if {$low < $center + $half + $clearance && $high > $center - $half - $clearance} {
+                set blocked 1
+                break
+            }
+        }
+        if {$blocked} {
+            continue
+        }
+
+        odb::dbSBox_create $swire [$box getTechLayer] {*}$rect STRIPE
+        set via [top_via $net_name $width]
+        foreach cross $crossing {
+            lassign $cross cross_net - cross_box
+            if {$cross_net ne $net_name} {
+                continue
+            }
+            if {$vertical} {
+                set y [expr {([$cross_box yMin] + [$cross_box yMax]) / 2}]
+                set inside [expr {$center > [$cross_box xMin] && $center < [$cross_box xMax]
+                                  && $y > [$box yMin] && $y < [$box yMax]}]
+                set point [list $center $y]
+            } else {
+                set x [expr {([$cross_box xMin] + [$cross_box xMax]) / 2}]
+                set inside [expr {$center > [$cross_box yMin] && $center < [$cross_box yMax]
+                                  && $x > [$box xMin] && $x < [$box xMax]}]
+                set point [list $x $center]
+            }
+            if {$inside} {
+                odb::dbSBox_create $swire $via {*}$point STRIPE
+            }
+        }
+        incr added
+    }
+    return $added
+}
+
+set strap_step  [ord::microns_to_dbu 15.0]
+set strap_clear [ord::microns_to_dbu 5.0]
+puts "TopMetal1 straps: [add_straps TopMetal1 TopMetal2 1 [ord::microns_to_dbu $top1_width] $strap_step $strap_clear]"
+puts "TopMetal2 straps: [add_straps TopMetal2 TopMetal1 0 [ord::microns_to_dbu $top2_width] $strap_step $strap_clear]"
+
+# ----------------------------------------------------------------------------
 # Supply checks
 # ----------------------------------------------------------------------------
 
