@@ -475,7 +475,10 @@ class Lane:
         self.context = column
         if context is None or column == context:
             return
-        if column == context + 1:
+
+        # Column numbers wrap, so column 0 follows the top column
+        columns = COORDINATE_SPAN >> self.config.sf_shift
+        if column == (context + 1) % columns:
             self.close(HALF_MASK[context & 1])
         else:
             self.close(ALL_MASK)

@@ -326,6 +326,29 @@ class Closing(unittest.TestCase):
         self.assertEqual(lane.sent[-1],
                          piece(250, 20, 6, 40, 125, subfield_edge=True, released=True))
 
+    def test_column_zero_follows_top_column(self):
+        # s = 6 and an x offset of 40: the top column covers [0, 40)
+        config = PassConfig(sf_shift=6, field_shift=9, sf_offset_x=40, min_width=10)
+        lane = lane_after(config, Shot(33, 500, 12, 8, 5))
+        self.assertEqual(lane.states[-1].valid, 1 << 119 | 1 << 247)
+        self.assertEqual(lane.states[-1].pending, [])
+
+        lane.take_shot(Shot(45, 500, 20, 8, 5))
+        self.assertEqual(lane.sent, [
+            piece(40, 500, 25, 8, 5, field_edge=True, subfield_edge=True, merged=True),
+        ])
+        self.assertEqual(lane.states[-1].pending, [247])
+
+        lane.drain()
+        self.assertEqual(lane.sent[-1],
+                         piece(33, 500, 7, 8, 5, field_edge=True, subfield_edge=True, released=True))
+        self.assertEqual(lane.valid, 0)
+
+    def test_jump_over_the_wrap_closes_every_entry(self):
+        config = PassConfig(sf_shift=6, field_shift=9, sf_offset_x=40, min_width=10)
+        lane = lane_after(config, Shot(33, 500, 12, 8, 5), Shot(110, 900, 20, 8, 5))
+        self.assertEqual(lane.states[-1].pending, [119, 247])
+
     def test_error_and_triangle_move_the_context(self):
         lane = lane_after(HELD, Shot(100, 20, 6, 40, 100), Shot(300, 400, 300, 10, 100))
         self.assertEqual(lane.states[-1].pending, [20])
