@@ -250,7 +250,9 @@ An AXI reset alone clears only the AXI slave, and traffic and
 configuration are unchanged. With k the first ``axi_aclk`` edge that
 samples ``axi_aresetn`` low and j the first that samples it high, the
 slave is in reset from k + 1, sees the release at j + 2 and takes a
-transfer from j + 4.
+transfer from j + 4. A write whose handshake completed on edge k or
+earlier is performed, and its response is lost. A write offered without a
+completed handshake has no effect.
 
 With ``scan_mode`` high both synchronizers are bypassed, and each reset
 drives its tree straight from the pin. The shift constraints bound that

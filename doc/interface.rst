@@ -70,9 +70,12 @@ edge on which ``piece_valid[n]`` and ``piece_ready[n]`` are both high.
 Once ``piece_valid[n]`` is high it stays high, with ``piece_data`` stable,
 until the piece is transferred. ``piece_ready[n]`` may be low for any
 number of cycles. A lane that meets a low ``piece_ready`` stops after at
-most two more pieces are held in its skid buffer, and takes at most one
-further shot into its input register. Every other lane takes at most one
-shot beyond that one and then waits until the stalled lane resumes.
+most two more pieces are held in its skid buffer. While
+``piece_valid[n]`` is high and ``piece_ready[n]`` low, no other lane sends
+a piece of a shot later than the tenth shot after lane n's oldest shot
+with a piece still to send. Only the shots of which lane n sends a piece
+that is not released are counted, both for that oldest shot and for the
+ten.
 
 Pieces of one lane leave in the order given in section 5.6 of the
 specification. Released pieces may leave at any point after their entry
@@ -98,16 +101,18 @@ The slave handles one transfer at a time. It raises ``axi_awready`` and
 ``axi_wvalid`` are high. It raises ``axi_arready`` for one cycle once
 ``axi_arvalid`` is high. A write is waiting only while both
 ``axi_awvalid`` and ``axi_wvalid`` are high. When a write and a read are
-both waiting on the same edge, the write is taken first. The register
-file performs an access on the third ``clk`` edge that samples the
-request (two edges after the first), and the response comes at least two ``axi_aclk`` cycles after the
-transfer is taken, a transfer cut by a core reset included.
+both waiting on the same edge, the write is taken first. The slave
+raises its request to the register file on the ``axi_aclk`` edge A that
+takes the transfer, and the register file performs the access on ``clk``
+edge A + 3, counting ``clk`` edges from A. The response comes at least two
+``axi_aclk`` cycles after the transfer is taken, a transfer cut by a core
+reset included.
 
-A read takes its data one ``clk`` edge before the access is performed, on
-the second edge that samples the request, and returns the register as it
-stood just before that edge. A configuration register cannot change
-between the two edges, since only a write that the register file performs
-changes it, but a counter or the ``busy`` bit of ``STATUS`` can.
+A read takes its data on ``clk`` edge A + 2, one edge before the access is
+performed, and returns the register as it stood just before that edge. A
+configuration register cannot change between the two edges, since only a
+write that the register file performs changes it, but a counter or the
+``busy`` bit of ``STATUS`` can.
 
 Write strobes select bytes. A byte whose strobe is low keeps its old
 value, and the range checks below apply to the register value after the
@@ -168,10 +173,13 @@ Offset  Name           Type  Reset       Fields
 0x30    ERROR_COUNT    RO    0x00000000  input errors
 ======  =============  ====  ==========  =====================================
 
-Bits not listed read as zero and ignore writes. Counters wrap at 2^32. A
-piece counts when it is transferred on its port, a merge when it is
-selected, and a shot when it is accepted. Every count lands in its
-counter one ``clk`` edge after the event.
+Bits not listed read as zero and ignore writes. Counters wrap at 2^32.
+Pieces, releases, crossed triangles and input errors count when the piece
+is transferred on its port, and a shot when it is accepted. Each of these
+counts lands in its counter one ``clk`` edge after the event. A merge
+lands in ``MERGE_COUNT`` after its shot is accepted and before the lane
+transfers the merged piece, or, for a merge that is written back, the
+lane's next piece that is not released.
 
 4 Meeting requests
 ==================
@@ -194,7 +202,9 @@ configuration write and a shot on one edge     the write takes effect if ``busy`
 counter read while the counter counts          returns the count held before the ``clk`` edge on which the
                                                register file takes the read data, one edge before it
                                                performs the read
-counter clear and a count on one edge          the clear wins, and that count is lost
+counter clear and a count on one edge          the count that lands on the clear's edge (its event
+                                               one edge earlier) is lost, and an event on the
+                                               clear's edge counts
 sliver and flush token for one entry           the one issued first acts first; either way the
                                                old entry is sent once with ``released`` and the
                                                sliver is held
@@ -206,6 +216,7 @@ positions earlier
 lane stalled while a piece waits on its entry  the stall holds every stage, and the outcome is
                                                the same as without the stall
 core reset and an AXI transfer in progress     SLVERR, no effect
-AXI reset and a transfer in progress           no response; a write that the register file has
-                                               taken stays in effect
+AXI reset and a transfer in progress           no response; a write whose handshake has completed
+                                               is performed, and a write offered without a
+                                               completed handshake has no effect
 =============================================  ===========================================================

@@ -130,9 +130,9 @@ boundaries in y follow the same rules with the y settings. Every field
 boundary is also a subfield boundary.
 
 A shot whose width or height is at least 2^s, or whose shape code is
-reserved, is an input error. It is sent whole with ``input_error`` set,
-both edge flags clear and the interior weight, and is counted. It is never
-held.
+reserved, is an input error. It is sent whole with ``input_error`` set
+and the interior weight. It never sets ``crossed`` or an edge flag, counts
+in ``ERROR_COUNT`` and never in ``CROSSED_COUNT``, and is never held.
 
 4 Cutting
 =========
@@ -212,7 +212,7 @@ shot is issued, as follows.
 New shot's start column c' against context c  Entries closed
 ============================================  ================================
 context none, or c' = c                       none
-c' = c + 1                                    those with index[7] = bit 0 of c
+c' = c + 1 modulo 2^(24-s)                    those with index[7] = bit 0 of c
 any other                                     all
 ============================================  ================================
 
@@ -273,8 +273,9 @@ sends is fixed. So is the order of every piece that is not released:
 pieces that pass the store and merged pieces leave in the order in which
 the pieces that produced them were issued. A released piece can leave at
 any point after its entry was closed or taken, because its time depends
-on idle cycles. A stream that ends with ``last``, followed by at least
-300 idle cycles without back-pressure, leaves every store empty.
+on idle cycles. A stream that ends with ``last`` leaves every store empty
+once at least 300 idle cycles without back-pressure have followed the
+ideal end of its last shot (section 6.2).
 
 6 Throughput and latency
 ========================
@@ -307,16 +308,17 @@ it is loaded, and the dispatch loads one shot a cycle.
 --------------
 
 A lane issues one piece a cycle. A shot takes as many cycles as its
-most-cut pass has pieces: one when it crosses no boundary, and two or
-four otherwise. Crossed triangles and input errors take one. Released
-pieces add no cycles. The throughput figure of the testbench is the ideal
-cycle count by this rule, summed over the shots, divided by the cycles in
-which the block held at least one accepted shot whose pieces had not all
-been sent, in percent. Held pieces are left out of that count, and a
-shot counts as done only once every shot before it is done. The target
-is at least 99%. Because a lane can take the next shot while another
-lane still cuts the current one, cut shots in different passes overlap,
-and the figure can exceed 100%.
+most-cut pass has pieces: one when it crosses no boundary, and two or four
+otherwise. Crossed triangles and input errors take one. Released pieces
+add no cycles. A shot's ideal end is its acceptance or the ideal end of
+the shot before, whichever is later, plus its own cycles. The throughput
+figure of the testbench is the ideal cycle count by this rule, summed over
+the shots, divided by the cycles in which the block held at least one
+accepted shot whose pieces had not all been sent, in percent. Held pieces
+are left out of that count, and a shot counts as done only once every shot
+before it is done. The target is at least 99%. Because a lane can take the
+next shot while another lane still cuts the current one, cut shots in
+different passes overlap, and the figure can exceed 100%.
 
 6.3 Latency
 -----------
@@ -326,8 +328,9 @@ first edge that samples one of its own pieces valid on a lane's port,
 without back-pressure. It counts only pieces that are not held. A held
 piece leaves when it merges or when a flush token releases it, so its
 time follows later shots and idle cycles, and a shot with every piece
-held has no latency. The stages of a shot that finds no earlier shot
-waiting in the block are given below. The limit is 12 cycles.
+held has no latency. The stages of a shot accepted no earlier than the
+ideal end of the shot before it (section 6.2) are given below. The limit
+is 12 cycles.
 
 ==========================  =======  ===========================================
 Stage                       Cycles   Note
@@ -348,15 +351,22 @@ weight and output register  1        12 x 8 multiply
 total                       10
 ==========================  =======  ===========================================
 
-A shot that finds earlier shots waiting also waits for them, and its
-latency grows by the cycles of the shots ahead. It passes the macros
-(three more cycles) only when at least three shots wait ahead of it in
-the prefetch queue, so the macro path adds no cycle that the shots ahead
-do not already take. Flush tokens use only idle slots of the cut stage
-(section 5.5), so a shot that closes a column of held slivers is not
-delayed by the tokens that release them, and its own first piece keeps
-the latency of the table. The testbench measures the latency in a column
-close behind several held slivers, beside the empty block.
+Each held piece issued ahead of a shot's first sent piece adds one cycle,
+so the latency is 10 to 12 cycles. No more than two can be held ahead of
+it, because the top right piece can merge only with an entry to its right,
+which a shot starting in the next column wrote, and such an entry is
+closed before any later shot starts in the column before (section 5.3).
+
+A shot accepted before the ideal end of the shot before it also waits for
+the shots ahead, and its latency grows by at most the cycles from its
+acceptance to that end. It passes the macros (three more cycles) only when
+at least three shots wait ahead of it in the prefetch queue, so the macro
+path adds no cycle that the shots ahead do not already take. Flush tokens
+use only idle slots of the cut stage (section 5.5), so a shot that closes
+a column of held slivers is not delayed by the tokens that release them,
+and its own first piece keeps the latency of the table. The testbench
+measures the latency in a column close behind several held slivers, beside
+the empty block.
 
 7 Store pipeline and hazards
 ============================
@@ -401,7 +411,7 @@ set while any shot is in the input register, the shot buffer, the
 dispatch, a lane's input register or any later stage of a lane, or an
 output register, while any held-piece entry holds a
 piece, and from the edge on which a shot is accepted. ``busy`` clears on
-the second edge after the last piece leaves, since the lanes' flags are
+the edge after the last piece leaves, since the lanes' flags are
 registered. A configuration write that meets ``busy`` set ends with
 SLVERR and has no effect. A shot
 accepted on the edge on which a write takes effect, or later, is handled
@@ -468,7 +478,8 @@ core out of reset          m + 3             m + 3
 =========================  ================  ===================
 
 A pulse of one ``clk`` cycle that starts between AXI edges keeps the core
-in reset for exactly one cycle, and the core then leaves it at m + 4. The
+in reset for exactly one cycle, and the core then leaves it at m + 4, with
+``shot_ready`` high again at m + 5. The
 AXI slave sees the release at m + 3 or m + 4 and takes a transfer from the
 second ``axi_aclk`` edge after that. While the core is in reset:
 
@@ -493,8 +504,9 @@ An AXI reset alone clears only the AXI slave. With k the first
 samples it high, the slave is in reset from k + 1, sees the release at
 j + 2 and takes a transfer from j + 4. The core ignores the AXI slave's
 request while the AXI reset flag is set, and traffic and configuration
-are unchanged. A write that the register file had taken before the AXI
-reset took effect stays in effect, and its response is lost. While the AXI
+are unchanged. A write whose handshake completed on edge k or earlier is
+performed, and its response is lost. A write offered without a completed
+handshake has no effect. While the AXI
 domain is in reset its copy of the core reset request reads as seen, so a
 core reset then enters the core one ``clk`` edge after the request flag.
 
