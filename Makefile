@@ -4,7 +4,7 @@
 
 .PHONY: ci ci-flow model-test vectors bench synth scan floorplan pdn global-place place route-trial check-floorplan check-global-place picture \
         picture-final ir-map early \
-        views signoff clean held-store-compare sustained power-virus
+        views signoff clean held-store-compare sustained power-virus ir-without-straps
 
 include flow/Makefile.flow
 include checks/Makefile.checks
@@ -46,6 +46,19 @@ sustained:
 power-virus: $(FLOW)/final.odb
 	signoff run signoff/leerfish_spl.toml -j 8 --only power,ir --out build/signoff_power
 	python3 -c "import json; f = json.load(open('build/signoff_power/report.json'))['figures']; \
+	    [print(k, v) for k, v in f.items() if k.endswith(('_mw', '_pct', '_mv')) or k.startswith('workload')]"
+
+# The same drop with the grid's top-metal straps taken out of the final
+# database, for the grid record: same cells, routing and activity
+STRAPLESS := build/flow_without_straps
+
+ir-without-straps: $(FLOW)/final.odb
+	mkdir -p $(STRAPLESS)/logs
+	IN_ODB=$(FLOW)/final.odb OUT_ODB=$(STRAPLESS)/final.odb \
+	    $(OPENROAD) -log $(STRAPLESS)/logs/remove_straps.log flow/analysis/remove_straps.tcl
+	ln -sf $(abspath $(FLOW))/synth.v $(abspath $(FLOW))/final.gds $(STRAPLESS)/
+	signoff run signoff/leerfish_spl.toml -j 8 -D flow=$(STRAPLESS) --only power,ir --out build/signoff_without_straps
+	python3 -c "import json; f = json.load(open('build/signoff_without_straps/report.json'))['figures']; \
 	    [print(k, v) for k, v in f.items() if k.endswith(('_mw', '_pct', '_mv')) or k.startswith('workload')]"
 
 synth:     $(FLOW)/synth.v
