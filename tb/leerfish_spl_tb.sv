@@ -2436,6 +2436,13 @@ module leerfish_spl_tb;
     run_drain();
   endtask
 
+  // The wrap case follows in the same run, because sign-off takes at most
+  // twelve runs
+  task automatic run_merge();
+    run_plain("merge");
+    run_plain("wrap");
+  endtask
+
   task automatic run_prefetch();
     int pause;
     int burst;
@@ -2581,7 +2588,8 @@ module leerfish_spl_tb;
       "reset_axi":    run_reset_axi();
       "axi":          run_axi();
       "bypass":       run_bypass();
-      "merge":        run_plain("merge");
+      "merge":        run_merge();
+      "wrap":         run_plain("wrap");
       "flush":        run_flush();
       "drain":        run_drain();
       "grid":         run_plain("grid");
