@@ -793,6 +793,8 @@ module leerfish_spl_tb;
   logic        rready_before;
   logic [1:0]  rresp_before;
   logic [31:0] rdata_before;
+  logic        write_offer_before;
+  logic        read_offer_before;
 
   // AXI transfer in progress
   logic        axi_open;
@@ -929,6 +931,8 @@ module leerfish_spl_tb;
 
   function automatic void sample_axi(int edge_number);
     logic quiet;
+    logic write_withdrawn;
+    logic read_withdrawn;
 
     // AXI reset window
     if (!axi_aresetn && aresetn_before) begin
@@ -949,10 +953,14 @@ module leerfish_spl_tb;
     if (core_blocks_axi && axi_started && (axi_awready || axi_wready || axi_arready))
       fail("AXI slave ready to accept while the core is in reset");
 
+    // A master may drop a valid before its ready only in the AXI reset
+    write_withdrawn = !axi_aresetn && write_offer_before && !(axi_awvalid && axi_wvalid);
+    read_withdrawn  = !axi_aresetn && read_offer_before && !axi_arvalid;
+
     if (quiet) begin
       if (axi_awready !== axi_wready) fail($sformatf("awready %b and wready %b differ", axi_awready, axi_wready));
-      if (axi_awready && !(axi_awvalid && axi_wvalid)) fail("awready high without a write offered");
-      if (axi_arready && !axi_arvalid) fail("arready high without a read offered");
+      if (axi_awready && !(axi_awvalid && axi_wvalid) && !write_withdrawn) fail("awready high without a write offered");
+      if (axi_arready && !axi_arvalid && !read_withdrawn) fail("arready high without a read offered");
       if (axi_awready && axi_arready) fail("write and read taken on one edge");
       if (bvalid_before && !bready_before && (axi_bvalid !== 1'b1 || axi_bresp !== bresp_before))
         fail("write response changed or dropped before bready");
@@ -1010,6 +1018,8 @@ module leerfish_spl_tb;
     rready_before = axi_rready;
     rresp_before  = axi_rresp;
     rdata_before  = axi_rdata;
+    write_offer_before = axi_awvalid && axi_wvalid;
+    read_offer_before  = axi_arvalid;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -2096,6 +2106,48 @@ module leerfish_spl_tb;
     axi_abort   = 1'b0;
   endtask
 
+  // The slave raises its ready on the edge before the first that samples
+  // axi_aresetn low, and the master then drops its valid, as AXI allows in
+  // reset. Nothing is transferred, so the write must leave pass 0's
+  // MIN_WIDTH at zero, and neither transfer may leave a response.
+  task automatic axi_reset_withdraws(input logic write, input string what);
+    logic [11:0] address;
+
+    address = pass_address(0, MIN_WIDTH);
+    write_check(address, 32'h0, 4'hF, OKAY, what);
+
+    // Offer, then the ready
+    tick_axi();
+    if (write) begin
+      axi_awaddr  = address;
+      axi_wdata   = 32'h00002A2E;
+      axi_wstrb   = 4'hF;
+      axi_awvalid = 1'b1;
+      axi_wvalid  = 1'b1;
+    end else begin
+      axi_araddr  = address;
+      axi_arvalid = 1'b1;
+    end
+    tick_axi();
+    if ((write ? axi_awready : axi_arready) !== 1'b1) fatal($sformatf("%s: ready not raised after the offer", what));
+
+    // Reset, with the offer withdrawn ahead of the next edge
+    axi_aresetn = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    axi_arvalid = 1'b0;
+    repeat (4) tick_axi();
+    axi_aresetn = 1'b1;
+
+    repeat (16) begin
+      tick_axi();
+      if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
+        fail($sformatf("%s: response after the AXI reset, bvalid %b rvalid %b", what, axi_bvalid, axi_rvalid));
+    end
+    read_check(address, 32'h0, OKAY, what);
+    write_check(address, configured(address), 4'hF, OKAY, "restore");
+  endtask
+
   task automatic run_reset_axi();
     logic [11:0] address;
     logic [31:0] value;
@@ -2133,6 +2185,11 @@ module leerfish_spl_tb;
     finish_stream();
     check_counters(1);
     check_config("configuration after the AXI resets");
+
+    // Transfers withdrawn in an AXI reset, the block idle
+    axi_reset_withdraws(1'b1, "write withdrawn in the AXI reset");
+    axi_reset_withdraws(1'b0, "read withdrawn in the AXI reset");
+    check_config("configuration after the withdrawn transfers");
   endtask
 
   task automatic register_tests();
@@ -2540,6 +2597,8 @@ module leerfish_spl_tb;
     rready_before       = 1'b0;
     rresp_before        = '0;
     rdata_before        = '0;
+    write_offer_before  = 1'b0;
+    read_offer_before   = 1'b0;
     axi_open            = 1'b0;
     axi_open_write      = 1'b0;
     axi_open_edge       = 0;
