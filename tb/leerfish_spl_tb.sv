@@ -796,6 +796,12 @@ module leerfish_spl_tb;
   logic        write_offer_before;
   logic        read_offer_before;
 
+  // Times of the first shot offered and of the edge that takes the last
+  // piece, in ns whatever the time unit
+  real         first_offer_ns;
+  real         last_piece_ns;
+  logic        piece_taking;
+
   // AXI transfer in progress
   logic        axi_open;
   logic        axi_open_write;
@@ -906,7 +912,10 @@ module leerfish_spl_tb;
         fail($sformatf("lane %0d: piece sent after a core reset, before any new shot: %s", lane, piece_text(piece)));
       if (core_started && piece_valid[lane] === 1'b1) begin
         if (pass_active && !pass_cut) note_presented(lane, piece, edge_number);
-        if (piece_ready[lane] === 1'b1) take_piece(lane, piece);
+        if (piece_ready[lane] === 1'b1) begin
+          take_piece(lane, piece);
+          piece_taking = 1'b1;
+        end
       end
       valid_before[lane] = piece_valid[lane];
       ready_before[lane] = piece_ready[lane];
@@ -927,6 +936,11 @@ module leerfish_spl_tb;
     quiet_before = quiet;
 
     if (axi_falling) sample_axi(edge_number);
+  end
+
+  always @(posedge clk) begin : piece_time
+    if (piece_taking) last_piece_ns = $realtime / 1ns;
+    piece_taking = 1'b0;
   end
 
   function automatic void sample_axi(int edge_number);
@@ -1166,6 +1180,7 @@ module leerfish_spl_tb;
 
       shot_valid = 1'b1;
       shot_data  = shot_word[shot][95:0];
+      if (shot == 0) first_offer_ns = $realtime / 1ns;
       waited = 0;
       do begin
         tick_clk();
@@ -1982,6 +1997,8 @@ module leerfish_spl_tb;
 
     $display("virus: %0d shots accepted in %0d cycles from the first shot offered to the last piece sent",
              shot_count, last_edge - first_edge);
+    $display("FIGURE traffic_start_ns %0.3f", first_offer_ns);
+    $display("FIGURE traffic_end_ns %0.3f", last_piece_ns);
     $display("virus: macro access counts below come from the reference model; the bench cannot see inside the design");
     for (int lane = 0; lane < LANES; lane++)
       for (int bank = 0; bank < 3; bank++)
@@ -2599,6 +2616,9 @@ module leerfish_spl_tb;
     rdata_before        = '0;
     write_offer_before  = 1'b0;
     read_offer_before   = 1'b0;
+    first_offer_ns      = 0.0;
+    last_piece_ns       = 0.0;
+    piece_taking        = 1'b0;
     axi_open            = 1'b0;
     axi_open_write      = 1'b0;
     axi_open_edge       = 0;
