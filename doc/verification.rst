@@ -69,17 +69,27 @@ sent. Flush tokens are left out of both counts, since their number depends
 on idle cycles. The shot buffer is counted as one write and one read for
 every accepted shot.
 
-Three rules are read as follows, and the generated cases avoid all three
+Two rules are read as follows, and the generated cases avoid both
 situations:
 
 - A subfield offset is reduced modulo the pitch before the column number is
   computed, so its upper bits move neither the columns nor the field
   boundaries.
-- A shot in column 0 after a shot in the top column 2^(24-s) - 1 is not in
-  the next column, so every entry is closed.
 - A merge 2^16 or more wide would not fit the piece record. The subfield
   pitch is at most 2^15, so no legal configuration reaches it, and the
   model stops with an error if one does.
+
+Column numbers are taken modulo 2^(24-s), so column 0 is the column after
+the top column 2^(24-s) - 1 (section 5.3 of the specification). The
+``wrap`` case sets s = 6, ``sf_offset_x`` 40 and ``min_width`` 10 in every
+pass, so the top column covers [0, 40). Its first shot (x 33, width 12)
+leaves a sliver on each side of x = 40, and the next, 30 cycles later,
+starts in column 0 at x 45 with width 20. It closes only the top column's
+sliver and merges with the one at x = 40, so every lane sends one piece
+(x 40, width 25, ``merged``, ``subfield_edge`` and ``field_edge``) and
+releases the 7-wide sliver. A jump from the top column to column 1 follows,
+which closes every entry. The generator stops with an error unless the
+model gives exactly the pieces of the first two shots.
 
 2 Testbench
 ===========
@@ -162,9 +172,11 @@ Every run applies the checks below. Nothing is judged before the eighth
   fails the run.
 - The AXI slave takes one transfer at a time, raises ``awready`` and
   ``wready`` together and only for a waiting transfer, and keeps each
-  response stable until it is taken. A response comes no earlier than two
-  ``axi_aclk`` cycles after its transfer, and a read that ends with an
-  error returns zero data.
+  response stable until it is taken. A ready may be high without its valid
+  only at the sample after the master dropped that valid with
+  ``axi_aresetn`` low, which AXI allows in reset. A response comes no
+  earlier than two ``axi_aclk`` cycles after its transfer, and a read that
+  ends with an error returns zero data.
 - The counters are read at the end and compared with ``expect.hex``, times
   the number of passes of the stream.
 
@@ -253,8 +265,8 @@ latency         Isolated shots, and three groups of shots close behind held     
                 slivers (section 2.3), cycles from acceptance to the first
                 own piece of the shot on any lane, and with the pieces
                 that the shot releases counted as its own
-virus           Power-virus stream, back to back with every feedthrough bit
-                toggling, access counts of every macro printed from the model
+virus           Power-virus stream, back to back with every feedthrough bit     ``traffic_start_ns``,
+                toggling, access counts of every macro printed from the model   ``traffic_end_ns``
 backpressure    Three passes. The first runs without back-pressure, and the
                 120 shots that one pass each in turn cuts four ways must
                 let the lanes run one shot apart (section 2.3). In the
@@ -287,7 +299,11 @@ reset_axi       ``axi_aresetn`` alone during a write and again during a read,
                 followed by an access offered before the release and taken
                 on the first edge allowed, then an ``axi_aresetn`` pulse in
                 scan mode with a write response pending, with the stream
-                and the configuration unchanged
+                and the configuration unchanged, then, with the block
+                idle, a write of 0x2A2E to ``MIN_WIDTH`` of pass 0 (holding
+                0) and a read of it, each with its ready raised on the edge
+                before k and its valid dropped with ``axi_aresetn`` ahead
+                of k: no response, and the register still reads 0
 axi             Reset value of every register, low address bits, DECERR for
                 unmapped addresses and passes 4 and up, SLVERR for read-only
                 registers, writes without strobes (OKAY, no effect, DECERR
@@ -306,7 +322,8 @@ axi             Reset value of every register, low address bits, DECERR for
                 one configuration write at each offset from -4 to 30
 bypass          Three passes, without stalls, with short stalls on lanes 1
                 and 3, and with short stalls on lanes 0 and 2
-merge           Merge case, one pass
+merge           Merge case, one pass, then a reset and one pass of the wrap
+                case (section 1)
 flush           Two passes, the second with every lane stalled for 2 to 12
                 cycles just after each shot ahead of a column change, each
                 ending with the sweep of every store index, then a reset and
@@ -433,6 +450,13 @@ which makes 15 cycles in the empty block, and a token waits for an idle
 slot of the cut stage, so shots close behind it add their cycles. On the
 RTL without lane input registers the same shots took 14 and 16 cycles.
 
+The virus run prints the window of its traffic, in ns of simulation time
+whatever the time unit of the build. ``traffic_start_ns`` is the time at
+which the first shot is offered, and ``traffic_end_ns`` the time of the
+``clk`` edge that takes the last piece. Sign-off takes the power over this
+window. On the RTL they are 4,425.613 ns and 149,961.925 ns, which span
+the 20,019 cycles that the run prints.
+
 2.4 Running
 -----------
 
@@ -459,8 +483,9 @@ is low, and an AND gate).
 The checks inside the design (section 2.9) are built in with
 ``+define+INSIDE_CHECKS`` on the same command line, and the twelve runs
 are then repeated with that build. All twelve runs take about 2.3 to
-3.8 s of simulation together. The drain case can also be run alone with
-``+test=drain``, which is not one of the twelve.
+3.8 s of simulation together. The drain and wrap cases can also be run
+alone with ``+test=drain`` and ``+test=wrap``, which are not among the
+twelve.
 
 2.5 Failure on bad vectors
 --------------------------
