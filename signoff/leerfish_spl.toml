@@ -85,14 +85,18 @@ stage  = "layout"
 reason = "scan chains are stitched after placement"
 
 # ------------------------------------------------------------------------------
-# Supply taps
+# Power window and supply taps
 # ------------------------------------------------------------------------------
 
+# The power is the mean over the workload's traffic, from the first shot
+# offered to the last piece sent, which the virus run prints as figures.
 # Five taps a rail on the TopMetal2 ring, at sixths of the die width, north
 # and south alternating between VDD and VSS. flow/pdn.tcl places the ring and
 # writes the same points to build/flow/taps.toml, and the flow stops if the
 # two lists differ.
 [power]
+from_ns     = "traffic_start_ns"
+to_ns       = "traffic_end_ns"
 sources.VDD = [["TopMetal2", 515.36, 2051.42], ["TopMetal2", 1546.08, 2051.42], ["TopMetal2", 2576.80, 2051.42],
                ["TopMetal2", 1030.72, 8.68], ["TopMetal2", 2061.44, 8.68]]
 sources.VSS = [["TopMetal2", 1030.72, 2044.42], ["TopMetal2", 2061.44, 2044.42], ["TopMetal2", 515.36, 15.68],
