@@ -573,9 +573,8 @@ The bench sees only the ports, so the following are not checked directly.
 ------------
 
 ``signoff`` measures line and branch coverage over all twelve runs
-together. On the RTL with the lane input registers (commit e55c86a) the
-runs reach 100% of the 771 lines and of the 264 branches, against the bar
-of 90%, with no exclusion.
+together. On the RTL of commit 57b3c81 the runs reach 100% of the 771
+lines and of the 264 branches, against the bar of 90%, with no exclusion.
 ``make bench`` runs the check with the bench and the mutants.
 
 2.8 Mutants
@@ -623,7 +622,7 @@ table, and all 20 of the control draw.
 On the RTL with the lane input registers the first draw left
 ``broadcast_held`` of the dispatch stuck at 0, a gap of one cycle in
 ``busy`` (section 2.10). The write sweep of the ``axi`` run catches it,
-and the draw on commit e55c86a catches 29 of the 30 general mutants
+and the draw on commit 57b3c81 catches 29 of the 30 general mutants
 (three more proved equivalent), leaving the token mark of the table, and
 all 20 of the control draw.
 
