@@ -28,6 +28,13 @@ checks, the static IR analysis, the hand-off views, their comparison
 with flat timing and the scan chain lengths were all taken from that
 database.
 
+Run 49 (record "Runs 49 to 51") is a later layout of the same outline,
+pins and clocks, with the AXI handshake and column-wrap mends and the
+grid's top-metal straps. Its views were not built, so the insertion
+delays, port slacks, Liberty margins and chain lengths below are still
+run 47's and must be taken again from run 49's views before its hand-off.
+Its drop is given in the power grid record.
+
 The block is signed off. Sign-off 13 ended with SIGNOFF PASS, with setup
 and hold met at every corner in both modes. The project's own clock and
 utilization checks fail on the same database, and the floorplan check
