@@ -26,8 +26,12 @@ Metal5     macro stripes   east-west    2.00   30     over each macro only, 4 VD
                                                       edge and VDD 15 um above each VSS stripe
 TopMetal1  stripes         north-south  4.00   60     VDD x = 80.16 to 3020.16 (50),
                                                       VSS x = 50.16 to 3050.16 (51)
+TopMetal1  straps          north-south  4.00   60     VDD x = 95.16 to 3035.16 (50),
+                                                      VSS x = 65.16 to 3065.16 (51)
 TopMetal2  stripes         east-west    4.00   60     VDD y = 82.68 to 2002.68 (33),
                                                       VSS y = 52.68 to 2032.68 (34)
+TopMetal2  straps          east-west    4.00   60     VDD y = 97.68 to 2017.68 (33),
+                                                      VSS y = 67.68 to 1987.68 (33)
 TopMetal1  ring, east and  north-south  5.00          VDD x = 6.16 and 3086.00,
            west sides                                 VSS x = 13.16 and 3079.00
 TopMetal2  ring, north     east-west    5.00          VDD y = 8.68 and 2051.42,
@@ -35,8 +39,13 @@ TopMetal2  ring, north     east-west    5.00          VDD y = 8.68 and 2051.42,
 =========  ==============  ===========  =====  =====  ==============================================
 
 The ring lies in the core margin, 4.5 um from the core with 2.0 um
-between the two nets, VDD outside. No Metal2 to Metal5 strap runs over
-the standard cells, so those layers are left to signals there. Over the
+between the two nets, VDD outside. Each strap runs 15 um beside a stripe
+of its net over the same length. Straps join the crossing TopMetal1 and
+TopMetal2 shapes of their net, but no rail or macro stripe, so they add
+no cut below TopMetal1. The VSS strap beside the northmost VSS stripe is
+left out, since it would come within 5 um of the ring. No Metal2 to
+Metal5 strap runs over the standard cells, so those layers are left to
+signals there. Over the
 macro rows, Metal5 carries both the macro stripes and the east-west
 signal wires.
 
@@ -45,19 +54,21 @@ Each rail meets every TopMetal1 stripe and ring side of its net through
 a stack, and the TopMetal1 and TopMetal2 shapes of a net are joined at
 every crossing.
 
-==============================  ==================================  ======  ======
-Connection                      Cuts                                VDD     VSS
-==============================  ==================================  ======  ======
-Metal1 rail to TopMetal1        Via1 to Via4 10 each, TopVia1 4     10,046  10,212
+==============================  ==================================  =======  =======
+Connection                      Cuts                                VDD      VSS
+==============================  ==================================  =======  =======
+Metal1 rail to TopMetal1        Via1 to Via4 10 each, TopVia1 4     10,046   10,212
                                 (12 and 5 under the ring)
-TopMetal1 to TopMetal2          TopVia2 2 x 2                       1,820   1,908
-Macro Metal4 pin to Metal5      Via4 4 x 9 or 4 x 6                 2,208   3,000
-Macro Metal5 to TopMetal1       TopVia1 4                           700     875
-==============================  ==================================  ======  ======
+TopMetal1 to TopMetal2          TopVia2 2 x 2                       6,936    7,176
+TopMetal1 to TopMetal2 at a     TopVia2 2 x 2, part of the above    5,116    5,268
+strap
+Macro Metal4 pin to Metal5      Via4 4 x 9 or 4 x 6                 2,208    3,000
+Macro Metal5 to TopMetal1       TopVia1 4                           700      875
+==============================  ==================================  =======  =======
 
-The shapes and counts were first read from run 18's final database.
-Run 47's final database (section 3) holds the same stripes, ring shapes
-and connection counts.
+The shapes and counts were read from run 49's final database (section
+3). The stripes, ring and rail stacks are those of run 18, and the
+straps were added in run 49.
 
 The sign-off IR check uses the kit's resistances, whatever the flow's
 extraction assumes. They are given in the following table.
@@ -93,73 +104,65 @@ carries at the power of section 3.
 ====  =====  =======  =======  ============
 Rail  Edge   x (um)   y (um)   Current (mA)
 ====  =====  =======  =======  ============
-VDD   north  515.36   2051.42  44.8
-VDD   north  1546.08  2051.42  49.9
-VDD   north  2576.80  2051.42  48.3
-VDD   south  1030.72  8.68     55.4
-VDD   south  2061.44  8.68     59.7
-VSS   north  1030.72  2044.42  53.8
-VSS   north  2061.44  2044.42  57.8
-VSS   south  515.36   15.68    45.6
-VSS   south  1546.08  15.68    52.0
-VSS   south  2576.80  15.68    48.8
+VDD   north  515.36   2051.42  50.7
+VDD   north  1546.08  2051.42  54.6
+VDD   north  2576.80  2051.42  53.1
+VDD   south  1030.72  8.68     58.2
+VDD   south  2061.44  8.68     62.2
+VSS   north  1030.72  2044.42  58.3
+VSS   north  2061.44  2044.42  60.7
+VSS   south  515.36   15.68    49.9
+VSS   south  1546.08  15.68    56.2
+VSS   south  2576.80  15.68    53.8
 ====  =====  =======  =======  ============
 
-Each rail carries 258.0 mA in total, which is the block's power at
+Each rail carries 279.0 mA in total, which is the block's power at
 1.2 V.
 
 3 Workload and limit
 ====================
 
-The figures of sections 3 to 6 and the tap currents of section 2 come
-from sign-off 13 on run 47, except where a figure is marked as another
-run's. Run 47 is the whole sign-off build (``make signoff``) from a
-clean clone of commit 449fc08, with 8 threads a stage (record "Runs 44
-to 48", section 5). Its first sign-off run failed its slack check only
-on a stale pending row, with every slack figure met, and it was stopped.
-The clone was then moved to commit fc269bd, which only removes that row,
-and ``make signoff`` ran again without rebuilding any stage. That second
-run is sign-off 13, and it ended with SIGNOFF PASS.
-
-The grid has not changed since run 18, and run 47 holds the same grid
-(section 1). Timing was signed off in sign-off 13 on run 47, so after
-the last grid change (run 18), with setup met in the func mode at the
-slow corner (+0.000136 ns) and hold met at every corner (+0.023 ns at
-the fast corner).
+The figures of sections 2 to 5 come from sign-off 14 on run 49, except
+where a figure is marked as another run's. Run 49 is the whole sign-off
+build (``make signoff``) of commit ca2ff33 with 8 threads a stage (record
+"Runs 49 to 51", section 3), whose clone was moved to commit d2fb094
+before its sign-off run. Timing was signed off in sign-off 14 on the same
+database, after the last grid change.
 
 The drop is solved at the power of the power-virus workload
 (``+test=virus``). After 24 configuration writes it offers 5,000 shots
 and cuts every shot four ways in every pass. Every lane holds slivers,
 every feedthrough bit toggles on every cycle, and each of the 12
-held-piece macros is read and written on every cycle (20,000 reads and
-20,000 writes a macro). The three shot-buffer macros are written and
-read 5,000 times each, as fast as the lanes drain them. The shots are
-planned for 20,000 cycles and take 20,019 cycles of ``clk`` from the
+held-piece macros is read and written on every cycle. The three
+shot-buffer macros are written and read 5,000 times each, as fast as the
+lanes drain them. The traffic takes 20,019 cycles of ``clk`` from the
 first shot offered to the last piece sent.
 
 The power check simulates the workload on the final netlist without cell
 delays, so glitches are not counted, and annotates the activity on every
-one of the 346,303 pins. The power is the mean over the whole simulation
-of 156.2 us, reset and configuration included. It is computed in the
-func mode at the typical corner (typ_1p20V_25C) with the typical
-extraction, with ``clk`` at 7.27 ns and ``axi_aclk`` at 14.54 ns.
+pin. The power is the mean over the traffic alone, from the first shot
+offered (``traffic_start_ns``, 4,425.6 ns) to the edge that takes the
+last piece (``traffic_end_ns``, 149,961.9 ns), which the virus run prints.
+Resets, configuration, read-back, the drains and the counter reads fall
+outside that window. The power is computed in the func mode at the
+typical corner (typ_1p20V_25C) with the typical extraction, with ``clk``
+at 7.27 ns and ``axi_aclk`` at 14.54 ns.
 
 The power is split in the following table.
 
 ==================  ==========
 Group               Power (mW)
 ==================  ==========
-Clock network       106.4
-SRAM macros         88.3
-Sequential          79.6
-Combinational       35.3
-Total               309.6
+Clock network       112.4
+SRAM macros         101.5
+Sequential          83.1
+Combinational       37.9
+Total               334.8
 ==================  ==========
 
-Each of the 12 held-store macros draws 7.19 to 7.24 mW and each of the
-three shot-buffer macros 0.55 to 0.56 mW, because the shot buffer is
-accessed only as fast as the lanes drain it. Internal power is
-245.9 mW, switching power 63.7 mW and leakage 0.03 mW.
+Internal power is 267.5 mW, switching power 67.3 mW and leakage
+0.03 mW. Over the whole simulation, as sign-off 13 took it on run 47,
+the power was 309.6 mW.
 
 The requirement is a static drop of at most 2% of the supply at 1.25
 times the power-virus power (specification "Leerfish-SPL multi-pass
@@ -174,20 +177,20 @@ The results are given in the following table at the workload's power,
 against 19.2 mV, and scaled to 1.25 times that power, against 24 mV.
 
 ====  ===================  ===================  ================
-Rail  At 309.6 mW          At 387.0 mW          Power at the
+Rail  At 334.8 mW          At 418.5 mW          Power at the
                                                 limit (mW)
 ====  ===================  ===================  ================
-VDD   18.86 mV, 1.571%     23.57 mV, 1.964%     315.3
-VSS   18.09 mV, 1.508%     22.61 mV, 1.884%     328.6
+VDD   13.59 mV, 1.132%     16.99 mV, 1.415%     473.1
+VSS   13.17 mV, 1.097%     16.46 mV, 1.371%     488.4
 ====  ===================  ===================  ================
 
-The figures at 387.0 mW are the sign-off figures times 1.25, by the
-linear scaling above, and were not solved. VDD keeps 0.35 mV of margin
-and VSS 1.11 mV. VDD reaches its limit at 1.8% more power than the
-workload gives, against 3.2% in run 32 (sign-off 10).
+The figures at 418.5 mW are the sign-off figures times 1.25, by the
+linear scaling above, and were not solved.
 
-Every whole sign-off run on the present grid that measured the drop is
-listed in the following table with its record.
+Every whole sign-off run that measured the drop is listed in the
+following table with its record. Up to sign-off 13 the grid had no
+straps and the power was the mean over the whole simulation, resets and
+configuration included.
 
 ========  =======  =======  =======  ==========  ===============================
 Sign-off  Run      VDD (%)  VSS (%)  Power (mW)  Record
@@ -203,6 +206,7 @@ Sign-off  Run      VDD (%)  VSS (%)  Power (mW)  Record
 11        37       1.561    1.503    307.4       "Runs 34 to 37", section 3
 12        43       1.584    1.55     312.7       "Runs 38 to 43", section 6
 13        47       1.571    1.508    309.6       "Runs 44 to 48", section 5
+14        49       1.132    1.097    334.8       "Runs 49 to 51", section 5
 ========  =======  =======  =======  ==========  ===============================
 
 Sign-off 12's record gives VSS to two decimals only. Sign-off 3's
@@ -210,9 +214,7 @@ record gives only the check's own figure, which is the larger drop of
 the two rails. It is listed under VDD, whose drop is the
 larger in every other run. Sign-off 4 (run 21) is missing because its
 IR check had not ended when its record was written (record "Runs 20 to
-23", section 4). Sign-off 1 read 1.48% and 1.40% at 284 mW on run 14
-(record "Sign-off 1", section 2), whose outline of 3024.00 um by
-2016.00 um was smaller than the present one.
+23", section 4).
 
 4 Static drop
 =============
@@ -224,81 +226,44 @@ worst drop in each 10 um square, and the contours are drawn every 1 mV.
    :width: 100%
 
    Static drop of VDD (left) and VSS (right) at the power-virus power
-   of 309.6 mW, run 47, sign-off 13. The triangles are the rail's taps,
-   and the cross is the worst node with circles of 100 and 300 um around
-   it. Macros are outlined and filled with the drop at their supply pins.
+   over the traffic, run 49, sign-off 14. The triangles are the rail's
+   taps, and the cross is the worst node with circles of 100 and 300 um
+   around it. Macros are outlined and filled with the drop at their
+   supply pins.
 
-Both rails show the same pattern. The drop rises from the taps towards
-the middle of the die and is highest where the macro rows and the lane
-logic draw their current farthest from a tap of the rail. In run 47 the
-worst node of both rails is the same clock buffer in the middle of the
-die, about 1,000 um from the nearest tap of each rail. The median drop
-by distance from the nearest tap of the rail in run 47 is given in the
-following table.
+The worst node of each rail in run 49 is described in the following
+table, from the map generator's output. The ring median is that of every
+cell terminal 100 to 300 um from the worst node.
+
+============================  ===============================  ===============================
+Item                          VDD                              VSS
+============================  ===============================  ===============================
+Worst drop                    13.59 mV (1.132%)                13.17 mV (1.097%)
+Place (um)                    (2638.32, 683.67)                (1448.88, 1194.09)
+Cell named by sign-off        ``clkbuf_leaf_155_clk``          ``clkbuf_5_13_0_clk``
+Nearest tap of the rail       888 um                           948 um
+Median within 100 um          13.20 mV                         12.45 mV
+Median of the ring            12.88 mV                         12.14 mV
+Worst over the ring           0.71 mV                          1.02 mV
+Die median                    11.60 mV                         11.10 mV
+Nodes within 0.5 mV of worst  5,925, over 1670 x 760 um        ..
+============================  ===============================  ===============================
+
+The median drop by distance from the nearest tap of the rail is given
+in the following table.
 
 ==================  ========  ========
 Distance from tap   VDD (mV)  VSS (mV)
 ==================  ========  ========
-0 to 100 um         7.75      7.63
-100 to 300 um       12.62     12.19
-300 to 600 um       14.67     14.18
-600 to 900 um       16.59     15.84
-900 to 1400 um      17.17     16.32
+0 to 100 um         6.30      6.32
+100 to 300 um       9.54      9.34
+300 to 600 um       10.86     10.55
+600 to 900 um       11.99     11.48
+900 to 1400 um      12.30     11.77
 ==================  ========  ========
 
-Even the cells nearest a tap see 6.3 mV (VDD) and 6.1 mV (VSS), spent in
-the ring and stripes around a tap that takes 44.8 to 59.7 mA through a
-5 um square. Only a small part of the drop is local. At the mean stack
-current (the rail current of section 2 over 10,046 VDD stacks, 26 uA) a
-rail stack drops 0.2 mV, and the rails between stacks much less.
-
-The worst node of each rail is described in the following table, for
-run 47 (sign-off 13) and for run 32 (sign-off 10). The ring median is that
-of every cell terminal 100 to 300 um from the worst node, and the bump
-rank places the worst node's 20 um square among all squares of the die
-by its height over its own ring. Cell power near the worst node is also
-given as a multiple of the mean power density of the standard cells over
-the core.
-
-============================  ==========================  ==========================  ==========================  ==========================
-Item                          VDD, run 47                 VDD, run 32                 VSS, run 47                 VSS, run 32
-============================  ==========================  ==========================  ==========================  ==========================
-Worst drop                    18.86 mV (1.571%)           18.60 mV (1.550%)           18.09 mV (1.508%)           17.77 mV (1.481%)
-Place (um)                    (1441.88, 1017.27)          (2562.00, 660.99)           (1441.88, 1020.30)          (1762.40, 1360.90)
-Cell named by sign-off        ``clkbuf_clk_macro_``       ``clkbuf_leaf_115_clk``,    ``clkbuf_clk_macro_``       ``g_lane[1].u_lane.``
-                              ``column_2``, an            an ``sg13g2_buf_16`` leaf   ``column_2``, the same      ``u_held_store.u_bank1.``
-                              ``sg13g2_buf_8`` of the     clock buffer of four clock  cell as on VDD              ``u_macro_843``, a tie-low
-                              macro clock tree            gates of lane 2's held                                  cell of that macro
-                                                          store
-Band                          shot-buffer row, in the     lanes 2 and 3, 53 um        shot-buffer row, in the     lanes 0 and 1, 14 um
-                              channel between banks 0     south of lane 2's           channel between banks 0     north of lane 1's
-                              and 1, 11 um below the row  held-store bank 2 macro     and 1, 11 um below the row  held-store bank 1 macro
-Nearest tap of the rail       1039 um (1546.08, 2051.42)  822 um (2061.44, 8.68)      1010 um (1546.08, 15.68)    746 um (2061.44, 2044.42)
-Median within 100 um          17.83 mV                    18.10 mV                    17.06 mV                    16.78 mV
-Median of the 100 to 300 um   17.83 mV                    17.69 mV                    17.02 mV                    16.10 mV
-ring
-Worst over the ring           1.02 mV                     0.91 mV                     1.07 mV                     1.66 mV
-Bump rank                     207 of 10,969               475 of 10,969               95 of 11,198                8 of 11,198
-Cells within 0.25 mV of       354, over 1400 x 370 um     430, over 1150 x 360 um     94, over 920 x 340 um       139, over 350 x 360 um
-worst
-Cells within 0.5 mV of worst  4,069, over 1840 x 480 um   4,779, over 1890 x 450 um   1,642, over 2580 x 500 um   1,020, over 1380 x 480 um
-Die median                    15.92 mV                    15.73 mV                    15.17 mV                    14.95 mV
-Cell power within 100 um      1.66 mW, 1.1 times          2.12 mW, 1.5 times          1.62 mW, 1.1 times          1.69 mW, 1.2 times
-============================  ==========================  ==========================  ==========================  ==========================
-
-In run 47 the cells within 100 um of the worst node draw about two
-thirds of their power in clock buffers (43 cells and 1.08 mW for VDD, 39
-cells and 1.05 mW for VSS), and most of the rest in flip-flops (63 cells,
-0.26 mW, and 58 cells, 0.24 mW) and in buffers and inverters (0.23 mW).
-The macros in reach are shot-buffer banks 0 and 1, 75 to 78 um away,
-which draw 0.56 mW each.
-
-In run 32 the cells within 100 um of the VDD node drew most of their
-power in clock buffers (46 cells, 0.96 mW) and flip-flops (144 cells,
-0.91 mW). At the VSS node the clock buffers (23 cells, 0.56 mW) and
-flip-flops (52 cells, 0.53 mW) drew about two thirds, and buffers,
-inverters and logic gates most of the rest. The macro in reach drew
-7.19 mW at the VDD node and 7.24 mW at the VSS node.
+As in earlier runs, the worst node lies on a broad plateau far from the
+taps, and it rises less than 1.1 mV over its ring.
 
 Run 18's worst nodes were studied further from sign-off 2's output
 (record "Grid 1", sections 2 and 3). Its map is shown in the picture
@@ -341,41 +306,42 @@ at the VSS node over its whole 703 um width.
 5 Hot-spot changes
 ==================
 
-No change has been made to the grid for a hot spot, and none is
-proposed, so there are no figures from before and after such a change.
-The drop of both rails in each sign-off run is given in section 3.
-Neither worst node is a hot spot, in run 18, run 32 or run 47.
-Each lies on the broad far-from-tap plateau of its rail.
+Up to run 47 the drop rose from about 6 mV at the taps to its worst on
+a plateau in the middle of the die more than 1,800 um wide, and no
+local change could lower it by as much as 0.5 mV. It is set by the taps
+and by the top-metal mesh that carries the current from them. Run 49
+adds a strap beside each TopMetal1 and TopMetal2 stripe (section 1),
+which doubles the mesh's metal in both directions without taking a
+signal track.
 
-In run 18 the VDD worst node's bump over its ring was exceeded by 470
-other squares of the die. The VSS worst node sat on a ridge of clock
-buffers about 50 um north of lane 1's bank 1 macro. The ridge decided
-where on the plateau the maximum fell, not how high the plateau was.
-Cells within 0.5 mV of the worst spread over 1180 um by 410 um, so
-removing the ridge entirely would have lowered the VSS figure by less
-than 0.5 mV. The largest local bumps of the die (1.8 mV on VDD and
-2.3 mV on VSS) were at the port input buffers in the north-west corner,
-where the drop was only 11.7 and 15.0 mV.
+The change was measured on run 49's final database by ``make
+ir-without-straps``, which takes the 167 straps and their 10,384 TopVia2
+arrays out of a copy (``flow/analysis/remove_straps.tcl``) and solves the
+same power and drop with the same cells, routing and activity. The
+following table gives both solves.
 
-Run 32 gave the same picture. On both rails the cells within 0.5 mV of
-the worst spread over more than 1,300 um, and the largest local bumps
-were 1.74 mV on VDD at (1190, 630), where the drop was 18.32 mV, and
-1.77 mV on VSS at (210, 2030) in the north-west corner, where it was
-15.68 mV.
+==============================  ==================  ==================
+Figure                          Without straps      With straps
+==============================  ==================  ==================
+Power over the traffic          334.6 mW            334.8 mW
+VDD worst drop                  20.30 mV (1.692%)   13.59 mV (1.132%)
+VDD worst node                  ``clkbuf_leaf_``    the same
+                                ``155_clk``
+VDD die median                  17.18 mV            11.60 mV
+VDD median 0 to 100 um from     8.41 mV             6.30 mV
+a tap
+VDD median 900 to 1400 um       18.62 mV            12.30 mV
+VSS worst drop                  19.41 mV (1.618%)   13.17 mV (1.097%)
+VSS worst node                  ``clkbuf_5_13_0_``  the same
+                                ``clk``
+VSS die median                  16.39 mV            11.10 mV
+Verdict of the IR check         fails on both       passes
+                                rails
+==============================  ==================  ==================
 
-Run 47 does too (section 4). Its worst node lies in the middle of the
-die, midway between the taps of the north and south edges, and it
-rises only 1.02 mV (VDD) and 1.07 mV (VSS) over its ring. The cells
-within 0.5 mV of the worst spread over 1,840 um on VDD and 2,580 um on
-VSS, so no local change could lower either figure by as much as 0.5 mV.
-The largest local bumps are 1.34 mV on VDD at (2150, 1410), where the
-drop is 17.38 mV, and 2.11 mV on VSS at (210, 1510) in the west column,
-where it is 17.61 mV.
-
-The drop is set by the five taps of each rail and by the TopMetal mesh
-that carries the current from them to the macro rows. It falls with more
-taps or a wider feed of the ring at the top level, or with a denser
-TopMetal mesh, and hardly with local straps inside the block.
+Without the straps both rails exceed 1.6% at the traffic's power, so the
+grid of run 47 would not have passed. With them VDD keeps 5.6 mV of
+margin. Timing was signed off on the same database, after this change.
 
 6 Not measured
 ==============
@@ -383,12 +349,6 @@ TopMetal mesh, and hardly with local straps inside the block.
 The check is static, at the typical corner, with each tap an ideal
 source. Dynamic drop was not computed. The tap currents and the segment
 currents of the grid were not judged against electromigration limits.
-The largest segment current in run 47 is 31.0 mA on VDD and 31.1 mA on
-VSS.
-
-While sign-off 13 ran, a VDD result in its IR folder, written before
-its final VDD solve, read 28.0 mV (2.33%) with the tap at (2061.44, 8.68)
-carrying 2.5 mA. The final solve of the same check reads 18.86 mV
-(1.571%) with every tap between 44.8 and 59.7 mA. The earlier result
-was not traced to its cause. With 0.35 mV of margin on VDD, the drop
-deserves a second solve whenever the grid or the workload changes.
+The drop of the grid without straps in section 5 was solved on run 49's
+final database with the straps taken out by a script, not on a layout
+routed without them.
