@@ -190,6 +190,16 @@ B          repair stage         +0.08     0          0.04        0         0    
 47         detailed route       +0.01     0          0.05        0         0      ..         ..           ..           Runs 44 to 48
 47         repair stage         0.00      0          0.02        0         0      ..         ..           ..           Runs 44 to 48
 47         sign-off 13          +0.0001   0          0.023       0         0      1.87       53.87%       1.57, 1.51   Runs 44 to 48
+49         placement            +0.01     0          ..          ..        ..     ..         48.63%       ..           Runs 49 to 51
+49         clock trees          0.00      0          0.08        ..        ..     ..         ..           ..           Runs 49 to 51
+49         global route         -0.04     0.0        0.10        15        ..     ..         ..           ..           Runs 49 to 51
+49         detailed route       -0.20     -0.4       0.03        0         0      ..         ..           ..           Runs 49 to 51
+49         repair stage         +0.09     0          ..          0         0      ..         ..           ..           Runs 49 to 51
+49         sign-off 14          +0.087    0          0.051       0         0      1.88       53.99%       1.13, 1.10   Runs 49 to 51
+50         placement            -1.32     -111       ..          ..        ..     ..         48.51%       ..           Runs 49 to 51
+51         placement            -0.02     0          ..          ..        ..     ..         48.41%       ..           Runs 49 to 51
+51         clock trees          -0.01     0          0.08        ..        ..     ..         ..           ..           Runs 49 to 51
+51         global route         -0.43     -1.2       0.10        ..        ..     ..         ..           ..           Runs 49 to 51
 =========  ===================  ========  =========  ==========  ========  =====  =========  ===========  ===========  ========================
 
 3 Records
@@ -242,10 +252,12 @@ Runs 44 to 48: timing-driven placement and global-route   timing-driven global p
 repair rounds                                             route, repair margin trial, run 47 to sign-off 13
 Run 47 hand-off views against the block's timing          Liberty models against flat timing per port group, corner
                                                           and mode, insertion delay, LEF against the floorplan
+Runs 49 to 51: handshake and column wrap, top-metal        RTL mends, grid straps with IR before and after, power
+straps, power window                                      over the traffic, placed utilization trials, sign-off 14
 ========================================================  =========================================================
 
 The picture of the placed cells and macros (``place.png``, run 17) is
 made by ``make picture``, that of the final database without fill
-(``final.png``, run 47) by ``make picture-final``, and the IR map
-(``ir_map.png``, run 47, sign-off 13) by ``make ir-map``; ``ir_map_run18.png`` is the
+(``final.png``, run 49) by ``make picture-final``, and the IR map
+(``ir_map.png``, run 49, sign-off 14) by ``make ir-map``; ``ir_map_run18.png`` is the
 same generator's map of run 18, sign-off 2, which the grid record reads.
