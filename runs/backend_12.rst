@@ -169,8 +169,10 @@ three figures: register skew 0.491 ns against 0.30 ns, the macro clock
 lead 0.233 to 0.814 ns (median 0.679 ns) against 0.50 +- 0.15 ns, and
 ``clknet_clk_macro_column_2`` with 13 pins, antenna diodes counted. The
 utilization check fails at 48.63% placed, and the floorplan check fails
-on the same figure. The reset and scan checks and the self-tests were
-run by ``make signoff`` after sign-off 14 and are not recorded here.
+on the same figure. The reset and scan checks pass, and the self-tests
+of the reset, scan, clock and utilization checks catch their broken
+inputs. ``make signoff`` therefore ended with an error, on the clock,
+utilization and floorplan checks.
 
 6 Still open
 ============
