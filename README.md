@@ -161,8 +161,9 @@ Each stage reruns only when the content of its inputs changes.
   0.50 +- 0.15, and `clknet_clk_macro_column_2` with 13 pins, counting
   antenna diodes, which sign-off does not count.
 - Placed utilization is 48.63%, 0.13 points over the own check's band,
-  and the floorplan check fails on the same figure (its self-test too,
-  since its clean copy carries that utilization). Area recovery over
+  and the floorplan check fails on the same figure, so its self-test
+  did not run (on run 47 it failed, since its clean copy carries that
+  utilization). Area recovery over
   every path with slack fits the band (48.41%) but run 51 then ended
   global route at -0.43 ns (`runs/backend_12.rst`, section 4).
 - Run 49 has no hand-off views and no release run. The integration notes
