@@ -273,9 +273,9 @@ sends is fixed. So is the order of every piece that is not released:
 pieces that pass the store and merged pieces leave in the order in which
 the pieces that produced them were issued. A released piece can leave at
 any point after its entry was closed or taken, because its time depends
-on idle cycles. A stream that ends with ``last`` leaves every store empty
-once at least 300 idle cycles without back-pressure have followed the
-ideal end of its last shot (section 6.2).
+on idle cycles. A stream that ends with ``last`` and meets no
+back-pressure leaves every store empty once at least 300 idle cycles have
+followed the ideal end of its last shot (section 6.2).
 
 6 Throughput and latency
 ========================
@@ -311,10 +311,12 @@ A lane issues one piece a cycle. A shot takes as many cycles as its
 most-cut pass has pieces: one when it crosses no boundary, and two or four
 otherwise. Crossed triangles and input errors take one. Released pieces
 add no cycles. A shot's ideal end is its acceptance or the ideal end of
-the shot before, whichever is later, plus its own cycles. The throughput
-figure of the testbench is the ideal cycle count by this rule, summed over
-the shots, divided by the cycles in which the block held at least one
-accepted shot whose pieces had not all been sent, in percent. Held pieces
+the shot before, whichever is later, plus its own cycles. The ideal end
+counts no back-pressure and holds only for a stream that has met none.
+The throughput figure of the testbench is the ideal cycle count by this
+rule, summed over the shots, divided by the cycles in which the block
+held at least one accepted shot whose pieces had not all been sent, in
+percent. Held pieces
 are left out of that count, and a shot counts as done only once every shot
 before it is done. The target is at least 99%. Because a lane can take the
 next shot while another lane still cuts the current one, cut shots in
@@ -329,8 +331,8 @@ without back-pressure. It counts only pieces that are not held. A held
 piece leaves when it merges or when a flush token releases it, so its
 time follows later shots and idle cycles, and a shot with every piece
 held has no latency. The stages of a shot accepted no earlier than the
-ideal end of the shot before it (section 6.2) are given below. The limit
-is 12 cycles.
+ideal end of the shot before it, in a stream that has met no
+back-pressure (section 6.2), are given below. The limit is 12 cycles.
 
 ==========================  =======  ===========================================
 Stage                       Cycles   Note
@@ -357,11 +359,16 @@ it, because the top right piece can merge only with an entry to its right,
 which a shot starting in the next column wrote, and such an entry is
 closed before any later shot starts in the column before (section 5.3).
 
-A shot accepted before the ideal end of the shot before it also waits for
-the shots ahead, and its latency grows by at most the cycles from its
-acceptance to that end. It passes the macros (three more cycles) only when
-at least three shots wait ahead of it in the prefetch queue, so the macro
-path adds no cycle that the shots ahead do not already take. Flush tokens
+In such a stream, a shot accepted before the ideal end of the shot
+before it also waits for the shots ahead, and its latency grows by at
+most the cycles from its acceptance to that end. A shot passes the macros
+(three more cycles) only when the three slots of the prefetch queue are
+held or shots ahead of it are stored in the macros. A shot read from the
+macros holds its slot while its read is in flight. A shot that arrives
+while such a read is in flight and no shot is stored joins the read
+pipeline one stage behind the youngest shot in it and leaves the cycle
+after that shot, so the macro path adds no cycle that the shots ahead do
+not already take. Flush tokens
 use only idle slots of the cut stage (section 5.5), so a shot that closes
 a column of held slivers is not delayed by the tokens that release them,
 and its own first piece keeps the latency of the table. The testbench

@@ -23,6 +23,10 @@ module spl_shot_buffer (
   logic [8:0]  stored_count;
   logic        read_pending;
   logic        pin_valid;
+  logic        behind_read_valid;
+  logic        behind_pin_valid;
+  logic [137:0] behind_read_record;
+  logic [137:0] behind_pin_record;
   logic [95:0] pin_data;
   logic [95:0] read_data;
 
@@ -35,14 +39,18 @@ module spl_shot_buffer (
   logic [2:0]   queue_load;
   logic [137:0] queue_next [3];
   logic [2:0]  queue_clock;
-  logic [1:0]  queue_slots;
+  logic [2:0]  queue_slots;
 
   // ------------------------------------------------------------------------
   // Shot routing
   // ------------------------------------------------------------------------
 
-  logic        macros_idle;
+  logic        read_stage_busy;
+  logic        pin_stage_busy;
   logic        direct;
+  logic        behind;
+  logic        behind_read_load;
+  logic        behind_pin_load;
   logic        write_enable;
   logic        read_issue;
   logic         incoming_valid;
@@ -51,19 +59,33 @@ module spl_shot_buffer (
   logic        queue_push;
   logic [1:0]  push_index;
 
-  // A read in flight holds its queue slot from the edge it is issued.
-  assign queue_slots = queue_count + {1'b0, read_pending} + {1'b0, pin_valid};
+  // A shot in flight holds its queue slot from the edge it leaves the
+  // input, whether it comes from the macros or waits behind them.
+  assign queue_slots = {1'b0, queue_count} + {2'b0, read_pending} + {2'b0, pin_valid}
+                     + {2'b0, behind_read_valid} + {2'b0, behind_pin_valid};
 
-  assign macros_idle = (stored_count == 9'd0) & !read_pending & !pin_valid;
+  assign read_stage_busy = read_pending | behind_read_valid;
+  assign pin_stage_busy  = pin_valid | behind_pin_valid;
 
-  assign direct = input_valid & macros_idle & ((queue_count != 2'd3) | dispatch_ready);
+  assign direct = input_valid & (stored_count == 9'd0) & !read_stage_busy & !pin_stage_busy
+                & ((queue_count != 2'd3) | dispatch_ready);
 
-  // Macro write when the path is not direct
-  assign write_enable = input_valid & !direct;
+  // With no shot stored but one still in flight from the macros, a new shot
+  // joins the read pipeline one stage behind the youngest shot in it. It
+  // leaves one cycle after that shot instead of taking the three macro
+  // cycles, so only a full queue or a stored shot sends a shot to the macros.
+  assign behind = input_valid & (stored_count == 9'd0) & (read_stage_busy | pin_stage_busy)
+                & (queue_slots < 3'd3);
+
+  assign behind_read_load = behind & read_stage_busy;
+  assign behind_pin_load  = behind & !read_stage_busy;
+
+  // Macro write otherwise
+  assign write_enable = input_valid & !direct & !behind;
 
   // The read does not wait for the dispatch, which keeps the lane ready
   // wires off the macro pins. Three slots still give one shot a cycle.
-  assign read_issue = (stored_count != 9'd0) & (queue_slots != 2'd3);
+  assign read_issue = (stored_count != 9'd0) & (queue_slots < 3'd3);
 
   // Shot with its far corner
   // The grid needs x + width and y + height, which no pass setting affects.
@@ -84,8 +106,8 @@ module spl_shot_buffer (
   assign input_record = with_far_corner(input_data);
 
   // Queue head and fall-through
-  assign incoming_valid  = pin_valid | direct;
-  assign incoming_record = pin_valid ? pin_record : input_record;
+  assign incoming_valid  = pin_stage_busy | direct;
+  assign incoming_record = pin_stage_busy ? (pin_valid ? pin_record : behind_pin_record) : input_record;
 
   assign head_valid    = (queue_count != 2'd0) | incoming_valid;
   assign head_record   = (queue_count != 2'd0) ? queue_data[0] : incoming_record;
@@ -180,6 +202,53 @@ module spl_shot_buffer (
   end
 
   // ------------------------------------------------------------------------
+  // Shots behind the read pipeline
+  // ------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      behind_read_valid <= 1'b0;
+      behind_pin_valid  <= 1'b0;
+    end else begin
+      behind_read_valid <= behind_read_load;
+      behind_pin_valid  <= behind_read_valid | behind_pin_load;
+    end
+  end
+
+  logic behind_read_clock;
+  logic behind_pin_clock;
+
+  spl_clock_gate u_behind_read_gate (
+    .clk         (clk),
+    .enable      (behind_read_load),
+    .scan_en     (scan_en),
+    .gated_clock (behind_read_clock)
+  );
+
+  spl_clock_gate u_behind_pin_gate (
+    .clk         (clk),
+    .enable      (behind_read_valid | behind_pin_load),
+    .scan_en     (scan_en),
+    .gated_clock (behind_pin_clock)
+  );
+
+  always_ff @(posedge behind_read_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      behind_read_record <= '0;
+    end else begin
+      behind_read_record <= input_record;
+    end
+  end
+
+  always_ff @(posedge behind_pin_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      behind_pin_record <= '0;
+    end else begin
+      behind_pin_record <= behind_read_valid ? behind_read_record : input_record;
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Prefetch queue, head in entry 0
   // ------------------------------------------------------------------------
 
@@ -229,6 +298,12 @@ module spl_shot_buffer (
       else $error("spl_shot_buffer: write to full macros");
     slot_overflow : assert (!(queue_push && !queue_pop && (queue_count == 2'd3)))
       else $error("spl_shot_buffer: push to full prefetch queue");
+    read_stage_shared : assert (!(read_pending && behind_read_valid))
+      else $error("spl_shot_buffer: two shots in the read stage");
+    pin_stage_shared : assert (!(pin_valid && behind_pin_valid))
+      else $error("spl_shot_buffer: two shots in the pin stage");
+    slots_exceeded : assert (queue_slots <= 3'd3)
+      else $error("spl_shot_buffer: more than three queue slots held");
   end
 
 endmodule
