@@ -91,6 +91,21 @@ releases the 7-wide sliver. A jump from the top column to column 1 follows,
 which closes every entry. The generator stops with an error unless the
 model gives exactly the pieces of the first two shots.
 
+The ``queued_burst`` case sets s = 6 and f = 9 in every pass, with no
+offsets, the weights at reset and ``min_width`` 0, so no piece is held.
+Eight shots (x = 64(1000 + 4k) + 50 for k = 0 to 7, y 6450, width and
+height 30, dose 7) come one a cycle. Each is cut four ways in every pass,
+so together they fill the prefetch queue and the next shot is written to
+the macros. From the ninth edge after the first, 60 shots of one piece
+(x = 64(3000 + 4k) + 10, y 6410) follow one every two cycles. Each takes
+one cycle against the two between acceptances, so the acceptances catch up
+with the ideal ends, and from the 24th of these shots on each is accepted
+no earlier than the ideal end of the shot before. After 200 idle cycles,
+in which the block empties, the same burst is played again and the 60
+shots follow one every three cycles from the tenth edge, of which the last
+49 catch up. The generator stops with an error unless the burst is cut
+four ways and the other shots are uncut in every pass.
+
 2 Testbench
 ===========
 
@@ -264,7 +279,9 @@ sustained       Stream as ``shots.hex`` gives it, without back-pressure,        
 latency         Isolated shots, and three groups of shots close behind held     ``latency_cycles``
                 slivers (section 2.3), cycles from acceptance to the first
                 own piece of the shot on any lane, and with the pieces
-                that the shot releases counted as its own
+                that the shot releases counted as its own, then a reset
+                and one pass of the queued-burst case (section 1), whose
+                every shot must meet the latency bound of section 2.3
 virus           Power-virus stream, back to back with every feedthrough bit     ``traffic_start_ns``,
                 toggling, access counts of every macro printed from the model   ``traffic_end_ns``
 backpressure    Three passes. The first runs without back-pressure, and the
@@ -450,6 +467,44 @@ which makes 15 cycles in the empty block, and a token waits for an idle
 slot of the cut stage, so shots close behind it add their cycles. On the
 RTL without lane input registers the same shots took 14 and 16 cycles.
 
+The queued-burst case (section 1) follows in the latency run. The bench
+finds the ideal end of every shot by section 6.2 of the specification,
+from the edge that accepted it and its ideal cycles in ``shots.hex``. A
+shot accepted before the ideal end of the shot before may wait for the
+shots ahead, so its bound is 10 cycles plus the cycles from its acceptance
+to that end. A shot accepted no earlier is bound by the 10 cycles of the
+table, because no piece of the case is held. The run fails on the first
+shot of each stream over its bound. For each stream it prints the shots
+checked and their worst latency, the number accepted no earlier than the
+ideal end of the shot before and their worst, and the number of shots at
+each latency. The case adds nothing to ``latency_cycles``, since the shots
+behind the burst wait up to 33 cycles for the pieces ahead. The results
+on the RTL of commit 6c66701, whose shot buffer holds a shot one stage
+behind a macro read in flight, and on the RTL of commit 311d4b9 before it
+are given below.
+
+=================================  ==============  ==================  ==================
+Shots                              Spacing         6c66701             311d4b9
+=================================  ==============  ==================  ==================
+first shot of the burst            one a cycle     10                  10
+caught up with their ideal ends    two cycles      10 (37 shots)       13 (37 shots)
+caught up with their ideal ends    three cycles    10 (49 shots)       13 (49 shots)
+accepted 1 or 2 cycles before the  two cycles      11 and 12           13 and 13
+ideal end of the shot before
+accepted 2 cycles before it        three cycles    12                  13
+others behind the burst            both            at their bound      at their bound
+shots over their bound             both            0                   39 and 50
+=================================  ==============  ==================  ==================
+
+On the earlier RTL every shot that caught up took 13 cycles, three more
+than the table, which are the cycles of the macro path (section 6.3 of the
+specification). The run failed on the line below, and on the same line
+for shot 86 of the second stream (accepted on edge 6868).
+
+.. code-block:: text
+
+   FAIL cycle 7579: queued burst: shot 29 accepted on edge 6551, 13 cycles to its first piece, bound 12 (ideal end of the shot before on edge 6553)
+
 The virus run prints the window of its traffic, in ns of simulation time
 whatever the time unit of the build. ``traffic_start_ns`` is the time at
 which the first shot is offered, and ``traffic_end_ns`` the time of the
@@ -483,9 +538,9 @@ is low, and an AND gate).
 The checks inside the design (section 2.9) are built in with
 ``+define+INSIDE_CHECKS`` on the same command line, and the twelve runs
 are then repeated with that build. All twelve runs take about 2.3 to
-3.8 s of simulation together. The drain and wrap cases can also be run
-alone with ``+test=drain`` and ``+test=wrap``, which are not among the
-twelve.
+3.8 s of simulation together. The drain, wrap and queued-burst cases can
+also be run alone with ``+test=drain``, ``+test=wrap`` and
+``+test=queued_burst``, which are not among the twelve.
 
 2.5 Failure on bad vectors
 --------------------------
@@ -573,8 +628,9 @@ The bench sees only the ports, so the following are not checked directly.
 ------------
 
 ``signoff`` measures line and branch coverage over all twelve runs
-together. On the RTL of commit 57b3c81 the runs reach 100% of the 771
-lines and of the 264 branches, against the bar of 90%, with no exclusion.
+together. On the RTL of commit 6c66701, with the queued-burst case in the
+latency run, the runs reach 100% of the 788 lines and of the 274
+branches, against the bar of 90%, with no exclusion.
 ``make bench`` runs the check with the bench and the mutants.
 
 2.8 Mutants

@@ -59,6 +59,14 @@ module leerfish_spl_tb;
   // Latency case: idle cycles ahead of an isolated shot
   localparam int ISOLATED_GAP = 40;
 
+  // Latency of a shot accepted no earlier than the ideal end of the shot
+  // before, with no piece held ahead of it
+  localparam int TABLE_LATENCY = 10;
+
+  // Queued-burst case: streams, each after a pause of at least
+  // ISOLATED_GAP idle cycles
+  localparam int QUEUE_STREAMS = 2;
+
   // Back-pressure modes
   localparam int STALL_NONE   = 0;
   localparam int STALL_LANES  = 1;
@@ -1980,6 +1988,81 @@ module leerfish_spl_tb;
                names[group], worst[1][group], worst_shot[1][group], measured[1][group]);
     if (measured[0][1] == 0) fail("latency case has no shot behind held slivers");
     $display("FIGURE latency_cycles %0d", worst[0][0] > worst[0][1] ? worst[0][0] : worst[0][1]);
+
+    // The queued-burst case follows in the same run, because sign-off
+    // takes at most twelve runs
+    run_queued_burst();
+  endtask
+
+  // A burst fills the prefetch queue and the shots behind it catch up with
+  // their ideal ends (section 6.2 of the specification), found from the
+  // acceptance edges and the ideal cycles of shots.hex. A shot accepted
+  // before the ideal end of the shot before may add the cycles up to that
+  // end to the table's ten, and one accepted no earlier may not exceed them.
+  task automatic run_queued_burst();
+    int previous_end;
+    int growth;
+    int latency;
+    int bound;
+    int stream;
+    int checked [QUEUE_STREAMS];
+    int worst [QUEUE_STREAMS];
+    int worst_shot [QUEUE_STREAMS];
+    int caught_up [QUEUE_STREAMS];
+    int caught_up_worst [QUEUE_STREAMS];
+    int over [QUEUE_STREAMS];
+    int spread [QUEUE_STREAMS][int];
+    string counts;
+    run_plain("queued_burst");
+
+    for (int i = 0; i < QUEUE_STREAMS; i++) begin
+      checked[i]         = 0;
+      worst[i]           = 0;
+      worst_shot[i]      = -1;
+      caught_up[i]       = 0;
+      caught_up_worst[i] = 0;
+      over[i]            = 0;
+    end
+    stream       = -1;
+    previous_end = -1;
+    for (int shot = 0; shot < shot_count; shot++) begin
+      if (shot == 0 || shot_word[shot][119:104] >= ISOLATED_GAP) stream++;
+      if (stream >= QUEUE_STREAMS) fatal($sformatf("queued-burst case has more than %0d streams", QUEUE_STREAMS));
+      if (accept_edge[shot] < 0 || first_piece_edge[shot] < 0) begin
+        fail($sformatf("queued burst: shot %0d not accepted or no piece of it seen", shot));
+        continue;
+      end
+
+      growth  = previous_end > accept_edge[shot] ? previous_end - accept_edge[shot] : 0;
+      latency = first_piece_edge[shot] - accept_edge[shot];
+      bound   = TABLE_LATENCY + growth;
+      checked[stream]++;
+      spread[stream][latency] += 1;
+      if (latency > worst[stream]) begin
+        worst[stream]      = latency;
+        worst_shot[stream] = shot;
+      end
+      if (growth == 0) begin
+        caught_up[stream]++;
+        if (latency > caught_up_worst[stream]) caught_up_worst[stream] = latency;
+      end
+      if (latency > bound) begin
+        if (over[stream] == 0)
+          fail($sformatf("queued burst: shot %0d accepted on edge %0d, %0d cycles to its first piece, bound %0d (ideal end of the shot before on edge %0d)",
+                         shot, accept_edge[shot], latency, bound, previous_end));
+        over[stream]++;
+      end
+      previous_end = (previous_end > accept_edge[shot] ? previous_end : accept_edge[shot]) + int'(shot_word[shot][103:96]);
+    end
+
+    for (int i = 0; i < QUEUE_STREAMS; i++) begin
+      counts = "";
+      foreach (spread[i][cycles]) counts = {counts, $sformatf(" %0d:%0d", cycles, spread[i][cycles])};
+      $display("queued burst: stream %0d, %0d shots checked, worst %0d cycles (shot %0d), %0d accepted no earlier than the ideal end of the shot before with worst %0d, %0d over their bound",
+               i + 1, checked[i], worst[i], worst_shot[i], caught_up[i], caught_up_worst[i], over[i]);
+      $display("queued burst: stream %0d, shots by cycles to the first piece%s", i + 1, counts);
+      if (caught_up[i] == 0) fail($sformatf("queued burst: stream %0d has no shot that catches up with its ideal end", i + 1));
+    end
   endtask
 
   task automatic run_virus();
@@ -2669,6 +2752,7 @@ module leerfish_spl_tb;
       "bypass":       run_bypass();
       "merge":        run_merge();
       "wrap":         run_plain("wrap");
+      "queued_burst": run_queued_burst();
       "flush":        run_flush();
       "drain":        run_drain();
       "grid":         run_plain("grid");

@@ -456,6 +456,14 @@ EDGE_WEIGHTS = [(32, 40, 48), (24, 36, 60), (40, 30, 20), (32, 64, 128)]
 # covers [0, 40) and column 0 follows it at x = 40
 WRAP_GRIDS = [pass_config(6, 9, 40, 0, 0, 0, (32, 32, 32), 10) for _ in range(LANES)]
 
+# Pitch 64 and a field every eight subfields in every pass, no offsets, the
+# weights at reset and nothing held
+QUEUE_GRIDS = [pass_config(6, 9, 0, 0, 0, 0, (32, 32, 32), 0) for _ in range(LANES)]
+
+# Idle cycles ahead of the second stream of the queued-burst case, far more
+# than the first stream needs to leave the block
+QUEUE_PAUSE = 200
+
 # Idle cycles ahead of the last shot of the axi case
 AXI_HELD_PAUSE = 1000
 
@@ -844,6 +852,29 @@ def wrap():
     return case
 
 
+# Eight shots cut four ways, one a cycle, fill the prefetch queue, so the
+# first uncut shot after them goes to the macros. The uncut shots come one
+# every two cycles from the ninth edge and catch up with their ideal ends,
+# each finding the shot before still in the macros' read pipeline. The same
+# burst follows after a pause with one uncut shot every three cycles.
+def queued_burst():
+    case = Case("queued_burst", QUEUE_GRIDS)
+    for spacing, pause in ((2, 0), (3, QUEUE_PAUSE)):
+        burst = [Shot(64 * (1000 + 4 * k) + 50, 6450, 30, 30, 7) for k in range(8)]
+        uncut = [Shot(64 * (3000 + 4 * k) + 10, 6410, 30, 30, 7) for k in range(60)]
+        case.add(burst[0], idle=pause)
+        case.extend(burst[1:])
+        case.extend(uncut, idle=spacing - 1)
+        for shot in burst:
+            if classes(QUEUE_GRIDS, shot) != ("four",) * LANES:
+                raise ValueError("queued_burst: a burst shot is not cut four ways in every pass")
+        for shot in uncut:
+            if not all_uncut(classes(QUEUE_GRIDS, shot)):
+                raise ValueError("queued_burst: a shot after the burst is cut")
+    case.end_with_last()
+    return case
+
+
 # Pass 1 has a pitch of 2048 and holds every piece below 1000. A piece of 256
 # or more is an input error in the other passes, so pass 1 alone holds it.
 def axi():
@@ -978,6 +1009,7 @@ def grid():
 BUILDERS = [
     sustained,
     latency,
+    queued_burst,
     virus,
     backpressure,
     lambda: reset_case("reset_core", seed=4, runs=1),
