@@ -200,6 +200,11 @@ B          repair stage         +0.08     0          0.04        0         0    
 51         placement            -0.02     0          ..          ..        ..     ..         48.41%       ..           Runs 49 to 51
 51         clock trees          -0.01     0          0.08        ..        ..     ..         ..           ..           Runs 49 to 51
 51         global route         -0.43     -1.2       0.10        ..        ..     ..         ..           ..           Runs 49 to 51
+52         placement            -0.01     0          ..          ..        ..     ..         49.10%       ..           Run 52
+52         clock trees          -0.02     -0.04      0.07        ..        ..     ..         ..           ..           Run 52
+52         global route         +0.01     0          0.10        0         ..     ..         ..           ..           Run 52
+52         detailed route       -0.21     -0.3       0.04        0         0      ..         ..           ..           Run 52
+52         repair stage         -0.02     -0.0       0.01        0         0      ..         54.58%       ..           Run 52
 =========  ===================  ========  =========  ==========  ========  =====  =========  ===========  ===========  ========================
 
 3 Records
@@ -254,6 +259,8 @@ Run 47 hand-off views against the block's timing          Liberty models against
                                                           and mode, insertion delay, LEF against the floorplan
 Runs 49 to 51: handshake and column wrap, top-metal        RTL mends, grid straps with IR before and after, power
 straps, power window                                      over the traffic, placed utilization trials, sign-off 14
+Run 52: shot buffer behind a macro read                   shot buffer mend, run 52 stage by stage, the routed
+                                                          repair's steps, sign-off not complete
 ========================================================  =========================================================
 
 The picture of the placed cells and macros (``place.png``, run 17) is
