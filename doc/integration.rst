@@ -13,33 +13,29 @@ is fed at ten taps, and two clocks, ``clk`` at 7.27 ns and ``axi_aclk`` at
 (Leerfish-SPL multi-pass splitter) and the interface description
 (Leerfish-SPL interface).
 
-The figures in this description come from sign-off 13 and from the final
-database that it checked, which is that of run 47 (record "Runs 44 to
-48", section 5). Run 47 is ``make signoff`` from a clean clone of commit
-449fc08 with 8 threads a stage, which built every stage. Its first
-sign-off run failed its slack check only on a stale pending row, with
-every slack figure met, and it was stopped. The clone was then moved to
-commit fc269bd, which only removes that row, and ``make signoff`` ran
-again without rebuilding any stage. That second run is sign-off 13.
-Every stage input is the same in both commits and in the release
-commit that the README names. Runs 45 and 47 repeated each other's
-placement and tree stages figure for figure at 8 threads. The project's own
-checks, the static IR analysis, the hand-off views, their comparison
-with flat timing and the scan chain lengths were all taken from that
-database.
+The figures in this description come from run 52 and from sign-off 15,
+the whole sign-off run on its final database. Run 52 is ``make signoff``
+from a clean clone of commit 6c66701 with 8 threads a stage, which built
+every stage. Its outline, pins, clocks, grid and constraints are those of
+run 49 (record "Runs 49 to 51"). The timing figures of sections 3 to 5
+and 11 are those of sign-off's slack, clocks and electrical checks, run
+on their own on the same database with the same configuration. The
+project's own checks, the hand-off views, their comparison with flat
+timing (record "Run 52 hand-off views against the block's timing"), the
+wire lengths and the scan chain lengths were all taken from that
+database. The drop and the tap currents of section 8 are still those of
+sign-off 14 on run 49, because sign-off 15 had not reported them when
+these notes were written.
 
-Run 49 (record "Runs 49 to 51") is a later layout of the same outline,
-pins and clocks, with the AXI handshake and column-wrap mends and the
-grid's top-metal straps. Its views were not built, so the insertion
-delays, port slacks, Liberty margins and chain lengths below are still
-run 47's and must be taken again from run 49's views before its hand-off.
-Its drop is given in the power grid record.
-
-The block is signed off. Sign-off 13 ended with SIGNOFF PASS, with setup
-and hold met at every corner in both modes. The project's own clock and
-utilization checks fail on the same database, and the floorplan check
-fails on the same utilization figure. They are listed with the other
-open items in section 11.
+Sign-off 15 had not ended when these notes were written, so its verdict
+is not given here. Sign-off's slack and electrical checks, run on their
+own on run 52's final database, fail. Setup misses by 0.021 ns at the
+slow corner in the functional mode, and 15 pins exceed their slew limit
+at the slow corner. The project's own clock and utilization checks fail
+on the same database, and the floorplan check fails on the same
+utilization figure. The block is therefore not signed off, by sign-off
+or under the project's requirements. The checks that fail are listed
+with the other open items in section 11.
 
 2 Outline and pins
 ==================
@@ -56,8 +52,8 @@ The core is inset by 20.16 um in x and 22.68 um in y and measures
 The fifteen SRAM macros stand in five rows of three against the east core
 edge, from x = 662.88 um eastwards. The macro-free west column, 612.7 um
 wide, holds the shot input, the feedthrough, the register file and the AXI
-slave. In the final database of run 47 cells and macros fill 53.87% of
-the core without fill, and 48.62% after placement.
+slave. In the final database of run 52 cells and macros fill 54.58% of
+the core without fill, and 49.10% after placement.
 
 2.2 Pins
 --------
@@ -65,7 +61,7 @@ the core without fill, and 48.62% after placement.
 Each signal pin is a rectangle that touches the outline. Pins on the
 north and south edges are on Metal2, 0.24 um wide and 0.84 um deep, at a
 pitch of 0.96 um. Pins on the east and west edges are on Metal3, 0.84 um
-deep and 0.24 um wide, at a pitch of 0.84 um. The pin groups of run 47's
+deep and 0.24 um wide, at a pitch of 0.84 um. The pin groups of run 52's
 final DEF are listed in the following table, with the centre of the first
 and the last pin of each group.
 
@@ -114,66 +110,67 @@ one the block was timed against. The two are timed as related clocks with
 all paths between them checked, and each has its own tree inside the
 block. In scan shift both run at 40 ns.
 
-At the slow corner the ``clk`` pin loads the top-level tree with 164.5 fF
-and the ``axi_aclk`` pin with 26.6 fF (Liberty views of run 47).
+At the slow corner the ``clk`` pin loads the top-level tree with 143.3 fF
+and the ``axi_aclk`` pin with 26.5 fF (Liberty views of run 52).
 
 3.2 Insertion delay
 -------------------
 
-The insertion delays of run 47's final database are listed in the
-following table in ns. The sign-off mean is sign-off 13's clock arrival,
-the mean over each clock's registers of the latency midway between early
-and late, with the kit's extraction (capacitance times 1.12 at the slow
-corner and 0.88 at the fast one) and the derates of the constraints. It
-counts from the input of the ``sg13g2_buf_4`` with which the constraints
-drive every input, the clock pins included. The flat mean is the same
-mean counted from the pin itself, without that driver, from the
-comparison of the hand-off views with flat timing (record "Run 47
-hand-off views against the block's timing", section 5). The minimum and
-maximum are the rising-edge clock-tree path arcs of the Liberty views,
-which use the same extraction without the derates and without the driver
-(section 10). The port-register skew is sign-off 13's largest distance
-of a port register's clock from the sign-off mean (at most 0.5 ns).
+The insertion delays of run 52's final database are listed in the
+following table in ns. The sign-off mean is sign-off's clock arrival,
+the mean over each clock's registers of the
+latency midway between early and late, with the kit's extraction
+(capacitance times 1.12 at the slow corner and 0.88 at the fast one) and
+the derates of the constraints. It counts from the input of the
+``sg13g2_buf_4`` with which the constraints drive every input, the clock
+pins included. The flat mean is the same mean counted from the pin
+itself, without that driver, from the comparison of the hand-off views
+with flat timing (record "Run 52 hand-off views against the block's
+timing", section 3). The minimum and maximum are the rising-edge
+clock-tree path arcs of the Liberty views, which use the same extraction
+without the derates and without the driver (section 10). The
+port-register skew is the clocks check's largest distance of a port
+register's clock from the sign-off mean (at most 0.5 ns), and it is not
+yet given for run 52.
 
 ============  ======  ==========  ========  =========  =========  ==================
 Clock         Corner  Mean        Mean      Minimum    Maximum    Port-register skew
                       (sign-off)  (flat)    (Liberty)  (Liberty)  (sign-off)
 ============  ======  ==========  ========  =========  =========  ==================
-``clk``       slow    2.820       2.557     1.812      2.881      0.271
-``clk``       typ     1.834       1.698     1.176      1.955      0.182
-``clk``       fast    1.270       1.200     0.826      1.400      0.137
-``axi_aclk``  slow    2.968       2.898     2.889      2.911      0.013
-``axi_aclk``  typ     1.841       1.803     1.796      1.813      0.010
-``axi_aclk``  fast    1.236       1.216     1.211      1.224      0.008
+``clk``       slow    2.771       2.530     1.799      2.977      ..
+``clk``       typ     1.807       1.679     1.173      2.041      ..
+``clk``       fast    1.254       1.188     0.820      1.479      ..
+``axi_aclk``  slow    2.963       2.893     2.888      2.899      ..
+``axi_aclk``  typ     1.837       1.799     1.795      1.806      ..
+``axi_aclk``  fast    1.233       1.213     1.209      1.220      ..
 ============  ======  ==========  ========  =========  =========  ==================
 
 The two means differ by the driver alone. With the driver the ``clk``
-registers see their clock 0.263 ns later at the slow corner, the
-earliest, the mean and the latest alike, and 0.136 ns (typical) and
-0.070 ns (fast) later at the other corners. For ``axi_aclk`` the
+registers see their clock 0.241 ns later at the slow corner, the
+earliest, the mean and the latest alike, and 0.128 ns (typical) and
+0.066 ns (fast) later at the other corners. For ``axi_aclk`` the
 difference is 0.070, 0.038 and 0.020 ns. It is the delay of a
 ``sg13g2_buf_4`` into the pin's load and the slower edge that it gives
 the first clock buffer, and the top-level tree takes its place. Without
-the driver the ``clk`` registers see their clock from 2.378 ns to
-2.881 ns at the slow corner. The
-Liberty minimum of ``clk`` is earlier, because it includes the macro
-clock pins, the earliest of them
-``g_lane[2].u_lane.u_held_store.u_bank2.u_macro/B_CLK``.
+the driver the ``clk`` registers see their clock from 2.327 ns to
+2.977 ns at the slow corner. The Liberty minimum of ``clk`` is earlier,
+because it includes the macro clock pins, the earliest of them
+``g_lane[1].u_lane.u_held_store.u_bank2.u_macro/A_CLK``.
 
 By the sign-off means, the ``axi_aclk`` registers see their clock
-0.148 ns after the mean of the ``clk`` registers at the slow corner,
-0.007 ns after it at the typical corner and 0.034 ns before it at the
-fast corner. The latest port register of ``clk`` is
-``g_lane[1].u_lane.u_held_store.middle_low[4]``, at 3.09 ns at the slow
-corner. None of the 1,240 port registers of ``clk`` lies more than
-0.5 ns from the mean at any corner. The project's clock check on the
-final database (slow corner, the flow's extraction, no derate) reads the
-``clk`` registers from 2.641 ns to 3.144 ns, a register skew of
-0.503 ns, and puts the macro clock pins 0.197 to 0.735 ns ahead of the
-register median (median 0.613 ns). The repair stage's setup-driven clock
-skew step found no failing register in run 47 and moved none, so this
-spread is that of the trees as built and routed. Clock slew is at most
-78.1 ps at the typical corner (limit 150 ps).
+0.192 ns after the mean of the ``clk`` registers at the slow corner,
+0.030 ns after it at the typical corner and 0.020 ns before it at the
+fast corner. The project's clock check on the final database (slow
+corner, the flow's extraction, no derate) reads the ``clk`` registers
+from 2.568 ns to 3.218 ns, a register skew of 0.650 ns, and puts the
+macro clock pins 0.391 to 0.711 ns ahead of the register median
+(median 0.594 ns). The repair stage's setup-driven clock skew step
+delayed four registers on purpose, and the check lists them apart,
+0.134 to 0.200 ns after the register median. The rest of the spread
+is that of the trees as built and routed. Sign-off's clocks check,
+which gives the port-register skew and the clock slew, had not ended
+when these notes were written, so those columns and figures are left
+open.
 
 The port budgets of section 5 count from the sign-off mean. A top-level
 register that exchanges data with the block must therefore see its clock
@@ -186,7 +183,7 @@ adds, as the driver does in the sign-off mean.
 ---------------------------------
 
 The request, acknowledge and read-data paths between the two domains are
-timed as synchronous paths. Their worst slacks in sign-off 13 are
+timed as synchronous paths. Their worst slacks in sign-off's timing are
 listed in the following table. The sign-off timing table keeps only the
 worst path of each endpoint, so these are the worst crossing paths that it
 shows and not a full crossing report.
@@ -194,23 +191,23 @@ shows and not a full crossing report.
 =======================  =====  ======  ==========  =========================================
 Direction                Check  Corner  Slack (ns)  Path
 =======================  =====  ======  ==========  =========================================
-``axi_aclk`` to ``clk``  setup  slow    +1.693      ``u_axi_slave.access_request`` to
-                                                    ``u_regs.pass_hit[41]``
-``axi_aclk`` to ``clk``  hold   fast    +0.191      ``u_axi_slave.access_write`` to
-                                                    ``u_regs.decode_write``
-``clk`` to ``axi_aclk``  setup  slow    +3.918      ``u_regs.access_ack`` to
-                                                    ``u_axi_slave.axi_rdata[17]``
-``clk`` to ``axi_aclk``  hold   fast    +0.146      ``u_reset_control.core_reset_request`` to
-                                                    ``u_axi_slave.cut_wait[0]``
+``axi_aclk`` to ``clk``  setup  slow    +2.469      ``u_axi_slave.access_request`` to
+                                                    ``u_regs.pass_hit[12]``
+``axi_aclk`` to ``clk``  hold   fast    +0.232      ``u_axi_slave.access_strobe[2]`` to
+                                                    ``u_regs.any_strobe``
+``clk`` to ``axi_aclk``  setup  slow    +3.837      ``u_regs.access_ack`` to
+                                                    ``u_axi_slave.axi_rdata[11]``
+``clk`` to ``axi_aclk``  hold   fast    +0.124      ``u_reset_control.core_reset_request`` to
+                                                    ``u_axi_slave.core_reset_seen``
 =======================  =====  ======  ==========  =========================================
 
 The clock uncertainties of the constraints (0.22 ns for setup and 0.05 ns
 for hold) are already counted in these slacks. A phase error between the
 two clock pins adds to or takes from them one for one. If ``clk`` lags
-``axi_aclk`` at the pins by more than 0.191 ns, hold fails at the fast
-corner. If ``axi_aclk`` lags ``clk`` by more than 0.146 ns, hold fails the
+``axi_aclk`` at the pins by more than 0.232 ns, hold fails at the fast
+corner. If ``axi_aclk`` lags ``clk`` by more than 0.124 ns, hold fails the
 other way, and any lag of ``axi_aclk`` also comes off the setup slack of
-the first row (+1.69 ns).
+the first row (+2.47 ns).
 
 4 Resets
 ========
@@ -222,9 +219,9 @@ a clock edge, and both clocks must run while either reset is asserted.
 
 At the pin each reset reaches only the first stage of its synchronizer.
 The constraints bound that path to 7.27 ns from the pin with the clock
-latency ignored, and check no hold on it. Sign-off 13 met the bound
-with 3.79 ns to spare on ``rst_n`` and 3.46 ns on ``axi_aresetn`` at the
-slow corner.
+latency ignored, and check no hold on it. Sign-off met the bound with
+3.85 ns to spare on ``rst_n`` and 3.36 ns on ``axi_aresetn`` at the slow
+corner.
 
 The specification (Leerfish-SPL multi-pass splitter, section 9.2) sets
 no order between the two resets. A core reset is passed to the AXI domain
@@ -263,7 +260,7 @@ completed handshake has no effect.
 
 With ``scan_mode`` high both synchronizers are bypassed, and each reset
 drives its tree straight from the pin. The shift constraints bound that
-path by the same 7.27 ns, which sign-off 13 met with 1.18 ns of
+path by the same 7.27 ns, which sign-off met with 1.75 ns of
 recovery slack on ``rst_n`` at the slow corner. Both resets must be held
 steady while the shift clocks run, because their removal is not timed in
 shift.
@@ -284,22 +281,22 @@ between the pin and the next edge. All minimum delays are 0 ns. An input
 must stay steady until the edge reaches the block's mean arrival, and an
 output changes no earlier than that.
 
-Sign-off 13 timed each corner in a session of its own, so its
-reference register differs by corner. Each lies within 0.004 ns of the
-mean at its corner, and they are listed in the following table.
+Sign-off times each corner in a session of its own, so its reference
+register differs by corner. Each lies within 0.001 ns of the mean at
+its corner, and they are listed in the following table.
 
 ============  ======  ====================================================
-Clock         Corner  Reference register in sign-off 13
+Clock         Corner  Reference register in sign-off
 ============  ======  ====================================================
-``clk``       slow    ``g_lane[3].u_lane.u_held_store.middle_piece[58]``
-``clk``       typ     ``g_lane[3].u_lane.u_grid.delta_x_last[6]``
-``clk``       fast    ``g_lane[0].u_lane.input_data[26]``
-``axi_aclk``  slow    ``u_axi_slave.axi_rdata[8]``
-``axi_aclk``  typ     ``u_axi_slave.axi_rdata[8]``
-``axi_aclk``  fast    ``u_axi_slave.axi_rdata[8]``
+``clk``       slow    ``g_lane[0].u_lane.u_cut.cut_piece[27]``
+``clk``       typ     ``u_regs.g_pass[2].sf_shift_value[0]``
+``clk``       fast    ``g_lane[3].u_lane.input_data[69]``
+``axi_aclk``  slow    ``u_axi_slave.access_address[0]``
+``axi_aclk``  typ     ``u_axi_slave.access_data[12]``
+``axi_aclk``  fast    ``u_axi_slave.access_data[16]``
 ============  ======  ====================================================
 
-The functional budgets against which sign-off 13 timed the block are
+The functional budgets against which sign-off timed the block are
 listed in the following table, with the fraction of the period that goes
 to the outside.
 
@@ -326,7 +323,7 @@ AXI outputs                        ``axi_aclk``  out        7.3         0.50
 
 Counted from the clock edge, an input may arrive as late as the mean
 arrival plus its budget. For ``shot_data`` at the slow corner that is
-2.82 + 2.9 = 5.72 ns after the edge, 1.55 ns before the next one.
+2.77 + 2.9 = 5.67 ns after the edge, 1.60 ns before the next one.
 
 In scan shift the data and scan ports have 16.0 ns against their clock
 at 40 ns (0.40 of the period), counted in the same way. ``scan_en`` and
@@ -337,49 +334,48 @@ interface description lists a shift budget of 16 ns for both, which the
 constraints do not apply.
 
 The constraints drive each input with ``sg13g2_buf_4`` and load each
-output with 20 fF. The Liberty views of run 47 give 4.8 to 242.4 fF on
+output with 20 fF. The Liberty views of run 52 give 4.6 to 284.1 fF on
 data inputs at the slow corner, and 0 fF on the eight inputs that no
 register reads (``axi_awaddr[1:0]``, ``axi_araddr[1:0]`` and
-``axi_wdata[31:28]``). Seventeen ``shot_data`` inputs load more than
-100 fF (bits 24 and 80 to 95). The largest, ``shot_data[85]``, has
-about 1.0 mm of wire from its pin to its first buffer at x = 956 um. Sign-off timed
+``axi_wdata[31:28]``). Thirteen ``shot_data`` inputs load more than
+100 fF (bits 80, 81, 84 and 86 to 95).
+The largest, ``shot_data[86]``, has about 1.2 mm of wire from its pin to its
+first buffer at x = 1163 um. Sign-off timed
 these inputs with the ``sg13g2_buf_4`` driver of the constraints, so a
 weaker top-level driver takes its extra delay out of the input budget.
 
 5.2 Slack at the boundary
 -------------------------
 
-The worst slack of each port group in the functional mode of sign-off 13
-is listed in the following table, setup at the slow corner and hold at
-the fast corner. As in section 3.3, only the worst path of each endpoint
-is counted.
+The worst slack of each port group in the functional mode is listed in
+the following table, setup at the slow corner and hold at the fast
+corner. As in section 3.3, only the worst path of each endpoint is
+counted.
 
 ===============================  ===============  ==============
 Ports                            Setup slow (ns)  Hold fast (ns)
 ===============================  ===============  ==============
-``shot_valid``, ``shot_data``    +0.431           +0.108
-``shot_ready``                   +3.354           +0.197
-``piece_ready``                  +0.245           +0.123
-``piece_valid``, ``piece_data``  +2.204           +0.083
-``pchk_in_*``                    +1.786           +0.278
-``pchk_out_*``                   +2.181           +0.204
-AXI inputs                       +4.663           +0.106
-AXI outputs                      +6.186           +0.178
-``scan_in``                      +2.341           +0.172
-``scan_out``                     +1.698           +0.187
-``rst_n``                        +3.789           not timed
-``axi_aresetn``                  +3.464           not timed
+``shot_valid``, ``shot_data``    +2.237           +0.034
+``shot_ready``                   +3.202           +0.232
+``piece_ready``                  +0.352           +0.085
+``piece_valid``, ``piece_data``  +2.035           +0.123
+``pchk_in_*``                    +1.912           +0.048
+``pchk_out_*``                   +2.595           +0.231
+AXI inputs                       +3.072           +0.257
+AXI outputs                      +6.108           +0.176
+``scan_in``                      +1.968           +0.118
+``scan_out``                     +2.427           +0.210
+``rst_n``                        +3.847           not timed
+``axi_aresetn``                  +3.360           not timed
 ===============================  ===============  ==============
 
 Every port group meets its budget. ``piece_ready`` has the least setup
-slack, 0.245 ns at the slow corner from ``piece_ready[3]`` to a
-clock-gate enable of lane 3's output slot 0, and ``shot_valid`` follows
-with 0.431 ns into ``u_shot_in.shot_ready``. The worst setup path of the
-whole block at the typical (+1.483 ns) and fast (+2.178 ns) corners
-starts at ``piece_ready[2]``. In shift all data and scan ports meet
-their budgets with at least 20.06 ns of setup slack, and their hold at
-the fast corner is the same as in the functional mode to the
-picosecond.
+slack, 0.352 ns at the slow corner from ``piece_ready[0]`` to lane 0's
+output slot 0 (``g_lane[0].u_lane.u_piece_out.slot0_data[73]``), and the
+``pchk_in_*`` inputs follow with 1.912 ns. The worst setup path of the
+whole block at the typical (+1.519 ns) and fast (+2.182 ns) corners
+starts at ``piece_ready[0]``. In shift all data and scan ports meet
+their budgets with at least 19.83 ns of setup slack.
 
 6 Pattern-check feedthrough
 ===========================
@@ -393,15 +389,15 @@ cycles and no back-pressure, and a chain of blocks on the bus must
 count those two cycles for this one. A core reset clears both stages, and
 the outputs read zero for two edges after the reset ends.
 
-In run 47's final database the cells of the first stage stand at
-y 1515.8 to 1553.6 um and those of the second at y 510.3 to 544.3 um,
+In run 52's final database the cells of the first stage stand at
+y 1512.0 to 1549.8 um and those of the second at y 510.3 to 544.3 um,
 both within x 53.8 to 345.6 um and under the feedthrough pins. The
 three wire segments, from the north pins to the first stage, between the
-stages and from the second stage to the south pins, are about 525 um,
-1,000 um and 525 um long. Inputs and outputs have a budget of 3.3 ns
-(section 5.1). Sign-off 13 met it with 1.79 ns on the inputs and
-2.18 ns on the outputs at the slow corner, and held with 0.28 ns and
-0.20 ns at the fast corner.
+stages and from the second stage to the south pins, are about 530 um,
+1,000 um and 530 um long. Inputs and outputs have a budget of 3.3 ns
+(section 5.1). Sign-off met it with 1.91 ns on the inputs and
+2.60 ns on the outputs at the slow corner, and held with 0.05 ns and
+0.23 ns at the fast corner.
 
 7 Scan
 ======
@@ -412,26 +408,26 @@ stages and from the second stage to the south pins, are about 525 um,
 Scan is full. Every flop of the block is on one of eight chains, and chain
 n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains are stitched
 after global placement in a serpentine over horizontal strips of 40 um,
-seven on ``clk`` and one on ``axi_aclk``. Their lengths in run 47's scan
+seven on ``clk`` and one on ``axi_aclk``. Their lengths in run 52's scan
 report are listed in the following table.
 
 =====  ============  ======
 Chain  Clock         Flops
 =====  ============  ======
-0      ``clk``       1,860
-1      ``clk``       1,860
-2      ``clk``       1,860
-3      ``clk``       1,860
-4      ``clk``       1,860
-5      ``clk``       1,860
-6      ``clk``       1,861
+0      ``clk``       1,899
+1      ``clk``       1,899
+2      ``clk``       1,899
+3      ``clk``       1,900
+4      ``clk``       1,899
+5      ``clk``       1,899
+6      ``clk``       1,900
 7      ``axi_aclk``  89
-total                13,110
+total                13,384
 =====  ============  ======
 
-The macros are on no chain. A load of the longest chain takes 1,861 shift
-cycles, 74.4 us at 40 ns. The project's scan check shifted 128 bits
-through each chain of run 47's final netlist and received them as sent,
+The macros are on no chain. A load of the longest chain takes 1,900 shift
+cycles, 76.0 us at 40 ns. The project's scan check shifted 128 bits
+through each chain of run 52's final netlist and received them as sent,
 after exactly the number of cycles in the table.
 
 7.2 Modes
@@ -451,8 +447,8 @@ shift       1            1              40 for both             16.0 ns
 straight from the pins. ``scan_en`` is the test enable of every clock gate
 and holds the macros disabled. A capture cycle, with ``scan_mode`` high
 and ``scan_en`` low, is not a mode of the constraints, and its timing is
-not yet measured. Sign-off 13 compared the netlists for equivalence
-with ``scan_en`` and ``scan_mode`` at 0 and left the scan outputs out.
+not yet measured. Sign-off compares the netlists for equivalence with
+``scan_en`` and ``scan_mode`` at 0 and leaves the scan outputs out.
 
 8 Power
 =======
@@ -468,22 +464,22 @@ stripes at a pitch of 60 um on TopMetal1 (north-south) and TopMetal2
 of the ring, at sixths of the die width. The taps written by the power
 grid stage, which equal the sources of the sign-off configuration, are
 listed in the following table with the current that each carries in the
-static analysis of section 8.2 (run 47, sign-off 13). Each tap is a 5 um
-square on TopMetal2 centred on its point.
+static analysis of section 8.2 (run 49, sign-off 14). Each tap is a 5 um square on
+TopMetal2 centred on its point.
 
 ====  =====  ========  ========  ============
 Rail  Edge   x (um)    y (um)    Current (mA)
 ====  =====  ========  ========  ============
-VDD   north  515.36    2051.42   44.8
-VDD   north  1546.08   2051.42   49.9
-VDD   north  2576.80   2051.42   48.3
-VDD   south  1030.72   8.68      55.4
-VDD   south  2061.44   8.68      59.7
-VSS   north  1030.72   2044.42   53.8
-VSS   north  2061.44   2044.42   57.8
-VSS   south  515.36    15.68     45.6
-VSS   south  1546.08   15.68     52.0
-VSS   south  2576.80   15.68     48.8
+VDD   north  515.36    2051.42   50.7
+VDD   north  1546.08   2051.42   54.6
+VDD   north  2576.80   2051.42   53.1
+VDD   south  1030.72   8.68      58.2
+VDD   south  2061.44   8.68      62.2
+VSS   north  1030.72   2044.42   58.3
+VSS   north  2061.44   2044.42   60.7
+VSS   south  515.36    15.68     49.9
+VSS   south  1546.08   15.68     56.2
+VSS   south  2576.80   15.68     53.8
 ====  =====  ========  ========  ============
 
 The top-level grid must connect at these points. Sign-off computed the
@@ -493,47 +489,49 @@ or at fewer of them, is not covered by the figures of section 8.2.
 8.2 Static drop
 ---------------
 
-The static drop of run 47's final database in sign-off 13 is listed in
-the following table. The power is that of the ``+test=virus`` workload
-at the typical corner, 309.6 mW, of which 106.4 mW is clock power and
-88.3 mW macro power. The limit of 2% at 1.25 times the power-virus power
-is held as 1.6% at that power, because static drop is linear in current.
+The static drop of run 49's final database in sign-off 14 is listed in
+the following table. Run 52 has the same grid and taps, and its own drop
+in sign-off 15 was not yet reported when these figures were taken. The
+power is that of the ``+test=virus`` workload at the typical corner over
+its traffic, from the first shot offered to the last piece sent,
+334.8 mW, of which 112.4 mW is clock power and 101.5 mW macro power. The
+limit of 2% at 1.25 times the power-virus power is held as 1.6% at that
+power, because static drop is linear in current.
 
 ====  ========  ===========  =========  ==================================================
 Rail  Drop (%)  Drop (mV)    Limit (%)  Worst point (um)
 ====  ========  ===========  =========  ==================================================
-VDD   1.571     18.9         1.6        1441.88, 1017.27 (clock buffer
-                                        ``clkbuf_clk_macro_column_2`` between shot-buffer
-                                        banks 0 and 1)
-VSS   1.508     18.1         1.6        1441.88, 1020.30 (the same buffer)
+VDD   1.132     13.6         1.6        2638.32, 683.67 (clock buffer
+                                        ``clkbuf_leaf_155_clk``)
+VSS   1.097     13.2         1.6        1448.88, 1194.09 (clock buffer
+                                        ``clkbuf_5_13_0_clk``)
 ====  ========  ===========  =========  ==================================================
 
-Both worst points lie in the middle of the die, 1,039 um (VDD) and
-1,010 um (VSS) from the nearest tap. Scaled to 1.25 times the power, the
-drop is 1.964% on VDD and 1.884% on VSS against the 2% of the
-requirement. VDD keeps 0.35 mV of margin, so it reaches the limit at
-1.8% more power than the workload gives. Each rail carries 258.0 mA in
-all (309.6 mW at 1.20 V), and a single tap carries 44.8 to 59.7 mA
-(section 8.1). Electromigration against a limit and dynamic drop are not
-yet measured. The grid, its taps and its method are described in the
-power grid description (Leerfish-SPL power grid).
+The worst points lie 888 um (VDD) and 948 um (VSS) from the nearest tap
+of their rail. Scaled to 1.25 times the power, the drop is 1.415% on VDD
+and 1.371% on VSS against the 2% of the requirement. VDD keeps 7.0 mV of
+margin there, and it reaches the limit at 41% more power than the
+workload gives. Each rail carries 279.0 mA in all (334.8 mW at 1.20 V),
+and a single tap carries 49.9 to 62.2 mA (section 8.1). Electromigration
+against a limit and dynamic drop are not yet measured. The grid, its
+taps and its method are described in the power grid description
+(Leerfish-SPL power grid).
 
 9 Layers
 ========
 
 The block uses all seven metal layers of the kit as listed in the following
-table, with the signal wire of run 47's final database as sign-off 13
-measured it.
+table, with the signal wire of run 52's final database.
 
 =========  ================================================  ========
 Layer      Use in the block                                  Signal
                                                              wire (m)
 =========  ================================================  ========
 Metal1     cell rails (0.44 um) and cell pins                0
-Metal2     signals, north and south pins                     1.47
-Metal3     signals, east and west pins                       3.31
-Metal4     signals, macro supply pins                        1.35
-Metal5     signals, supply stripes over the macros (2 um at  2.21
+Metal2     signals, north and south pins                     1.55
+Metal3     signals, east and west pins                       3.39
+Metal4     signals, macro supply pins                        1.31
+Metal5     signals, supply stripes over the macros (2 um at  2.22
            a pitch of 30 um)
 TopMetal1  supply ring (east and west) and mesh              0
 TopMetal2  supply ring (north and south), mesh and taps      0
@@ -543,7 +541,7 @@ Signals route on Metal2 to Metal5. The macros block Metal1 to Metal4, so
 over a macro row a signal runs east-west on Metal5, and north-south wires
 use the west column or the channels between the macros.
 
-No layer is left free over the block. The abstract LEF of run 47's final
+No layer is left free over the block. The abstract LEF of run 52's final
 database carries an obstruction over the whole outline on all seven layers
 from Metal1 to TopMetal2, because it is written with the occupied layers
 bloated, so top-level wires must route around the block. The LEF draws the
@@ -557,7 +555,7 @@ views from the flow's final database to ``build/flow/views``. It needs
 ``build/flow/final.gds`` and runs after ``make signoff``, which builds
 the back end and runs sign-off and the project's own checks. ``make
 signoff`` ends with an error when sign-off fails or one of the own
-checks fails, as the clock and utilization checks do on run 47's final
+checks fails, as the clock and utilization checks do on run 52's final
 database (section 11), so the views are made by a second command rather
 than as a second goal of the same make:
 
@@ -569,7 +567,7 @@ than as a second goal of the same make:
 Each view is written in an OpenROAD session of its own (``VIEW`` set to
 ``abstract``, ``slow``, ``typ`` or ``fast``), because with several corners
 loaded the fast model would take the slow clock-to-output. The views of
-run 47's final database took about 6 minutes. They are listed in the
+run 52's final database took about 12 minutes. They are listed in the
 following table.
 
 ===============================  ===============================================
@@ -579,7 +577,7 @@ File                             Content
 ``leerfish_spl.lef``             abstract, SIZE 3092.16 BY 2061.36, CLASS BLOCK,
                                  908 signal pins, VDD and VSS, obstructions on
                                  all layers
-``leerfish_spl.v``               final netlist, 327,860 instances with fill
+``leerfish_spl.v``               final netlist, 327,886 instances with fill
 ``leerfish_spl_func.sdc``        functional constraints, written after the
                                  clock trees
 ``leerfish_spl_shift.sdc``       shift constraints, written the same way
@@ -589,7 +587,7 @@ File                             Content
 ``_typ.lib``, ``_fast.lib``      corner
 ===============================  ===============================================
 
-The GDS in the views of run 47 equals the flow's
+The GDS in the views of run 52 equals the flow's
 ``build/flow/final.gds`` byte for byte. The corners take the cell
 libraries at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The kit's
 macro library has no fast corner at -40 C, so the fast model uses the
@@ -606,22 +604,22 @@ the following points.
 - The SDC views name a register inside the block as the reference of each
   port delay, so they apply only together with the netlist. They are
   written in one session at the slow corner without parasitics, and name
-  ``g_lane[2].u_lane.u_piece_out.slot0_data[97]`` for ``clk`` and
-  ``u_axi_reset_sync.stage1`` for ``axi_aclk``. With sign-off 13's
-  extraction the ``clk`` register sees its clock 0.080 ns (slow),
-  0.057 ns (typical) and 0.041 ns (fast) before the mean arrival, and
-  the ``axi_aclk`` register lies within 0.007 ns of it. With the Liberty
+  ``g_lane[0].u_lane.u_held_store.middle_piece[81]`` for ``clk`` and
+  ``u_axi_slave.access_address[4]`` for ``axi_aclk``. With sign-off's
+  extraction the ``clk`` register sees its clock 0.162 ns (slow),
+  0.121 ns (typical) and 0.095 ns (fast) before the mean arrival, and
+  the ``axi_aclk`` register lies within 0.001 ns of it. With the Liberty
   models the same budgets count from the mean arrival of section 3.2.
-- The Liberty area of 5,711,507.5 um2 is not the outline area of
+- The Liberty area of 5,711,966.0 um2 is not the outline area of
   6,374,054.9 um2. The floorplan takes the size from the LEF.
 
 The model writer leaves out the derates of the constraints (0.95 early and
 1.05 late), so the Liberty models hold the block's timing without on-chip
-variation. They were compared with flat timing of run 47's final database
-per port group and corner (record "Run 47 hand-off views against the
-block's timing", sections 2 and 3). Without the derates every setup and
-hold figure of the inputs equals the model's to the picosecond, and the
-outputs arrive 4 to 36 ps later in the flat block than in the models.
+variation. They were compared with flat timing of run 52's final database
+per port group and corner (record "Run 52 hand-off views against the
+block's timing", section 2). Without the derates every setup and hold
+figure of the inputs equals the model's to the picosecond, and the
+outputs arrive 5 to 36 ps later in the flat block than in the models.
 With the derates all 78 figures differ by more than the comparison's
 tolerance of 20 ps. The margin that a top-level tool must add at the
 block's ports for each group and corner is listed in the following table
@@ -633,97 +631,104 @@ the latest output, and a negative minimum advances the earliest one.
 =================  ============  ======  ====  =======  ====
 Ports              Clock         Figure  Slow  Typical  Fast
 =================  ============  ======  ====  =======  ====
-``rst_n``          ``clk``       setup   +134  +88      +62
-``axi_aresetn``    ``axi_aclk``  setup   +157  +97      +65
-``shot_*``         ``clk``       setup   +270  +171     +114
-``shot_*``         ``clk``       hold    +150  +101     +73
-``shot_*``         ``clk``       max     +187  +120     +81
-``shot_*``         ``clk``       min     -145  -95      -66
-``piece_*``        ``clk``       setup   +204  +126     +85
-``piece_*``        ``clk``       hold    +165  +108     +75
-``piece_*``        ``clk``       max     +199  +130     +90
-``piece_*``        ``clk``       min     -120  -82      -58
-``pchk_in_*``      ``clk``       setup   +181  +117     +81
-``pchk_in_*``      ``clk``       hold    +166  +108     +75
-``pchk_out_*``     ``clk``       max     +237  +150     +101
-``pchk_out_*``     ``clk``       min     -147  -97      -67
-``axi_*``          ``axi_aclk``  setup   +225  +139     +94
-``axi_*``          ``axi_aclk``  hold    +169  +104     +70
-``axi_*``          ``axi_aclk``  max     +221  +137     +90
-``axi_*``          ``axi_aclk``  min     -143  -91      -62
-``scan_*``         ``axi_aclk``  setup   +189  +117     +79
-``scan_*``         ``axi_aclk``  hold    +189  +117     +78
-``scan_*``         ``axi_aclk``  max     +197  +121     +80
-``scan_*``         ``axi_aclk``  min     -160  -100     -68
-``scan_*``         ``clk``       setup   +171  +110     +80
-``scan_*``         ``clk``       hold    +150  +97      +67
-``scan_*``         ``clk``       max     +268  +172     +117
-``scan_*``         ``clk``       min     -161  -106     -74
+``rst_n``          ``clk``       setup   +137  +89      +63
+``axi_aresetn``    ``axi_aclk``  setup   +160  +99      +66
+``shot_*``         ``clk``       setup   +244  +154     +103
+``shot_*``         ``clk``       hold    +142  +92      +64
+``shot_*``         ``clk``       max     +190  +120     +81
+``shot_*``         ``clk``       min     -153  -99      -69
+``piece_*``        ``clk``       setup   +228  +138     +86
+``piece_*``        ``clk``       hold    +151  +99      +73
+``piece_*``        ``clk``       max     +214  +136     +92
+``piece_*``        ``clk``       min     -130  -86      -61
+``pchk_in_*``      ``clk``       setup   +182  +117     +80
+``pchk_in_*``      ``clk``       hold    +143  +93      +65
+``pchk_out_*``     ``clk``       max     +217  +136     +100
+``pchk_out_*``     ``clk``       min     -141  -92      -64
+``axi_*``          ``axi_aclk``  setup   +301  +186     +123
+``axi_*``          ``axi_aclk``  hold    +185  +115     +78
+``axi_*``          ``axi_aclk``  max     +211  +129     +85
+``axi_*``          ``axi_aclk``  min     -156  -98      -66
+``scan_*``         ``axi_aclk``  setup   +191  +119     +80
+``scan_*``         ``axi_aclk``  hold    +191  +118     +79
+``scan_*``         ``axi_aclk``  max     +202  +124     +81
+``scan_*``         ``axi_aclk``  min     -163  -102     -69
+``scan_*``         ``clk``       setup   +184  +118     +82
+``scan_*``         ``clk``       hold    +149  +96      +66
+``scan_*``         ``clk``       max     +225  +145     +99
+``scan_*``         ``clk``       min     -159  -105     -74
 =================  ============  ======  ====  =======  ====
 
 Every figure makes the models optimistic. The largest are the setup of
-the ``shot_*`` inputs (+270 ps) and the latest ``scan_out`` of the
-``clk`` chains (+268 ps) at the slow corner. A top-level check with the
-models must therefore keep at the block's ports the margin of its group
-in the table, and at least 0.27 ns at the slow corner, 0.17 ns at the
-typical corner and 0.12 ns at the fast corner where it keeps one margin
+the ``axi_*`` inputs (+301 ps) and of the ``shot_*`` inputs (+244 ps) at the
+slow corner. A top-level check with the models must therefore keep at
+the block's ports the margin of its group in the table, and at least
+0.31 ns at the slow corner, 0.19 ns at the typical corner and 0.13 ns at
+the fast corner where it keeps one margin
 for all ports. Otherwise the block must be timed flat at the top level,
 with the netlist, the SPEF of the corner and the SDC of the mode, which
-carries the derates. No model describes the shift mode. The scan ports
-read the same figures in shift as in the functional mode to within 1 ps,
-so a top-level shift check can use the functional models for them with
-the same margins. How a top-level tool's own derate acts on the models
+carries the derates. No model describes the shift mode. On run 47 the
+scan ports read the same figures in shift as in the functional mode to
+within 1 ps, so a top-level shift check can use the functional models
+for them with the same margins. The shift comparison of run 52 had not
+ended when these notes were written. How a top-level tool's own derate acts on the models
 was not checked.
 
 11 Open items
 =============
 
-Sign-off 13 ended with the line below.
+Sign-off 15 had not ended when these notes were written, so its verdict
+line, its layout checks and its drop are not given here. The figures
+below are those of its timing checks, run on their own on the same
+database.
 
-::
-
-    SIGNOFF PASS leerfish_spl: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
-
-The block is signed off. Setup is met in the functional mode at the slow
-corner by 0.000136 ns, on lane 1's held-store offer loop from
-``g_lane[1].u_lane.u_held_store.pending_low[0]`` to ``offer_low[9]``.
-The flow's own extraction read the same slack as 0.00 ns in the final
-stage of run 47. The typical (+1.483 ns) and fast (+2.178 ns) corners
-and the shift mode (+1.175 ns at the slow corner, a recovery path from
-``rst_n``) pass with more. Hold passes at every corner, by 0.023 ns at
-the fast corner. Recovery has 1.127 ns of slack in the functional mode
-at the slow corner. The worst slew is 0.534 ns against 0.595 ns on
-``A_DIN[16]`` of shot-buffer bank 1, and the worst load 15.2 fF against
-64 fF on a ``B_DOUT`` pin of lane 1's held-piece bank 1. No net breaks an
-antenna rule, and routing has no open, short or rule violation. DRC ran
-the kit's main rules (no marker in 590 rules) without the extra rules
-and without density, and DRC and LVS do not look inside the macros. The
-record check does not apply to a run that writes its figures to the
-project's sign-off record.
+Setup misses in the functional mode at the slow corner by 0.021 ns
+(slack -0.020535 ns), from ``g_lane[1].u_lane.u_grid.mask_q[4]`` to
+``g_lane[1].u_lane.u_grid.cross_x`` in lane 1's grid stage. A second
+endpoint of the same stage, ``delta_x[22]``, misses by 0.003 ns, and no
+other endpoint fails. The flow's own extraction read -0.02 ns in the
+final stage of run 52. The typical (+1.519 ns) and fast (+2.182 ns)
+corners and the shift mode (+1.750 ns at the slow corner) pass.
+Hold passes at every corner, by 0.014 ns at the slow corner and
+0.033 ns at the fast corner. Recovery has 2.175 ns of
+slack in the functional mode at the slow corner. Sign-off's electrical check fails on
+slew at the slow corner in both modes. Fifteen pins exceed their limit,
+the worst ``fanout45410/A`` and the antenna diode ``ANTENNA_373`` on the
+same net at 2.53 ns against 2.507 ns.
+DRC runs the kit's main rules without the
+extra rules and without density, and DRC and LVS do not look inside the
+macros.
 
 The items that stand open are listed in the following table with the
-figures of run 47.
+figures of run 52.
 
 ==================  =======================================================================
 Item                Figure
 ==================  =======================================================================
+setup               -0.021 ns at the slow corner in the functional mode, on two endpoints
+                    of lane 1's grid stage, so sign-off's slack check fails
+slew, slow corner   15 pins over their limit, worst 2.53 ns against 2.507 ns on
+                    ``fanout45410/A``, so sign-off's electrical check fails
 own clock check     fails on three figures (slow corner, the flow's extraction, no
-                    derate). The register skew of ``clk`` is 0.503 ns (2.641 to 3.144 ns)
+                    derate). The register skew of ``clk`` is 0.650 ns (2.568 to 3.218 ns)
                     against the own target of 0.30 ns. The macro clock pins lead the
-                    register median by 0.197 to 0.735 ns against 0.50 ± 0.15 ns. The
+                    register median by 0.391 to 0.711 ns against 0.50 ± 0.15 ns. The
                     clock net ``clknet_clk_macro_column_2`` drives 13 pins against 8
-                    (five clock buffers and eight antenna diodes).
-placed utilization  48.62% against the own band of 46% ± 2.5%, 0.12 points over, so the
+                    (clock buffers and antenna diodes together).
+placed utilization  49.10% against the own band of 46% ± 2.5%, 0.60 points over, so the
                     utilization check and the floorplan check fail. The final
-                    utilization is 53.87% (clock trees 3.89, hold 0.50, repair 0.71 and
-                    diodes 0.14 points over placement).
-Liberty models      no derates, so up to 0.27 ns (slow), 0.17 ns (typical) and 0.12 ns
+                    utilization is 54.58% (clock trees 3.96, hold 0.65, repair 0.73 and
+                    diodes 0.15 points over placement).
+Liberty models      no derates, so up to 0.31 ns (slow), 0.19 ns (typical) and 0.13 ns
                     (fast) optimistic at the ports (section 10)
+sign-off 15         not ended when these notes were written, so its verdict, its layout
+                    checks (antenna, routing, DRC, LVS) and its drop are not given;
+                    section 8 gives sign-off 14's drop on run 49 (1.132% and 1.097%)
 ==================  =======================================================================
 
 The floorplan check stops at its utilization failure, so ``make
-signoff`` did not run the tap check after it. The tap check passes on
-run 47's taps when run on its own. Of the other own checks, the reset
+signoff`` does not run the tap check after it. The tap check passes on
+run 52's taps when run on its own. Of the other own checks, the reset
 and scan checks pass.
 
 Electromigration, dynamic drop, the timing of a scan capture cycle and a

@@ -261,6 +261,8 @@ Runs 49 to 51: handshake and column wrap, top-metal        RTL mends, grid strap
 straps, power window                                      over the traffic, placed utilization trials, sign-off 14
 Run 52: shot buffer behind a macro read                   shot buffer mend, run 52 stage by stage, the routed
                                                           repair's steps, sign-off not complete
+Run 52 hand-off views against the block's timing          Liberty models against flat timing per port group, corner
+                                                          and mode, insertion delay, LEF, changes from run 47
 ========================================================  =========================================================
 
 The picture of the placed cells and macros (``place.png``, run 17) is
