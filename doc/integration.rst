@@ -13,8 +13,8 @@ is fed at ten taps, and two clocks, ``clk`` at 7.27 ns and ``axi_aclk`` at
 (Leerfish-SPL multi-pass splitter) and the interface description
 (Leerfish-SPL interface).
 
-The figures in this description come from run 52 and from sign-off 15,
-the whole sign-off run on its final database. Run 52 is ``make signoff``
+The figures in this description come from run 52's final database. Run
+52 is ``make signoff``
 from a clean clone of commit 6c66701 with 8 threads a stage, which built
 every stage. Its outline, pins, clocks, grid and constraints are those of
 run 49 (record "Runs 49 to 51"). The timing figures of sections 3 to 5

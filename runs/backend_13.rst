@@ -108,9 +108,20 @@ utilization check, against 48.63% and 53.99% for run 49.
 ``make signoff`` started the whole sign-off run on run 52's final
 database (sign-off 15). It had not ended when the run was stopped, so no
 verdict, no ``runs/signoff.csv`` and no own checks other than the
-utilization check above come from run 52. With the repair stage at
--0.02 ns and 16 electrical faults on its own extraction, sign-off was
-not expected to pass slack and electrical.
+utilization check above come from run 52. Its checks that had ended by then
+passed: design, size, structure, crossings, sdc, equiv, placement,
+bench (with the queued-burst case), antenna, grid and coverage.
+
+Sign-off's slack, clocks and electrical checks were also run on their
+own on the same database. Slack fails: setup misses by 0.021 ns at the
+slow corner in the functional mode (-0.020535 ns), from lane 1's
+``u_grid.mask_q[4]`` to ``u_grid.cross_x``, and ``delta_x[22]`` misses
+by 0.003 ns. Electrical fails on 15 pins over their slew limit at the
+slow corner, the worst 2.53 ns against 2.507 ns at ``fanout45410/A`` and
+its antenna diode. On the same database the project's clock check fails
+(register skew 0.650 ns, macro lead 0.391 to 0.711 ns,
+``clknet_clk_macro_column_2`` with 13 pins), as do the utilization and
+floorplan checks, and the reset, scan and tap checks pass.
 
 5 Still open
 ============

@@ -108,8 +108,8 @@ Largest margin, slow, typical, fast (ps)   270, 172, 117   301, 186, 123
 VDD shapes on TopMetal1 and TopMetal2      52 and 35       102 and 68
 =========================================  ==============  ==============
 
-The spread of the ``clk`` registers at the slow corner grew from 0.50 to
-0.65 ns, and the largest margin at the ports now falls on
+The register skew of the project's clock check at the slow corner grew
+from 0.503 ns (run 47) to 0.650 ns, and the largest margin at the ports now falls on
 the ``axi_*`` inputs' setup rather than on the ``shot_*`` inputs.
 
 5 Not checked

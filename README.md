@@ -31,8 +31,10 @@ the shot buffer before that mend. Run 52 is `make signoff` of commit
 6c66701 from a clean clone, with 8 threads a stage. Its routed repair
 stage ended at -0.02 ns of setup, with 15 slew faults and one
 capacitance fault, on sign-off's extraction, and its whole sign-off run
-was stopped before it ended. The RTL that the repository holds therefore
-has no signed-off layout.
+was stopped before it ended. Sign-off's slack and electrical checks, run
+on their own on run 52's final database, fail (setup -0.021 ns, 15 pins
+over their slew limit). The RTL that the repository holds therefore has
+no signed-off layout.
 
 ## Targets and results
 
@@ -88,9 +90,10 @@ and the release run was not made on it, so no release names run 49 yet.
 Neither release nor run 49 holds the shot buffer mend of commit 6c66701.
 The figures of `make ir-without-straps` in the power grid record were
 made at commit ca2ff33 on run 49.
-The integration notes (`doc/integration.rst`) still give run 47's
-insertion delays, port slacks and Liberty margins, and the power grid
-record (`doc/power_grid.rst`) gives run 49's drop.
+The integration notes (`doc/integration.rst`) give run 52's insertion
+delays, port slacks and Liberty margins and state that run 52 is not
+signed off, and the power grid record (`doc/power_grid.rst`) and the
+notes' section 8 give run 49's drop.
 
 The hand-off views are built by `make views` from the final database
 after `make signoff` and are not committed. On run 49, `make power-virus` and `make sustained` were not run apart from sign-off 14, which gives their figures.
@@ -166,10 +169,13 @@ Each stage reruns only when the content of its inputs changes.
   faults and one capacitance fault on sign-off's extraction (record "Run
   52"). Its sizing pass, against placement estimates for the nets it
   changes, stopped at -0.36 ns on the held store's offer and select
-  paths of lanes 0 and 2. Its whole sign-off run did not end, and no
-  views were built. Of the own checks only the utilization check ran on
-  it: 49.10% placed, of which the shot buffer's two stage registers and
-  their gates take about 0.43 points, and 54.58% final.
+  paths of lanes 0 and 2. Its whole sign-off run did not end. Sign-off's
+  slack check fails at -0.021 ns (lane 1 ``mask_q[4]`` to ``cross_x``)
+  and its electrical check on 15 slew faults. The own clock check fails
+  (skew 0.650 ns) and the utilization check fails at 49.10% placed, of
+  which the shot buffer's two stage registers and their gates take about
+  0.43 points (54.58% final). The integration notes give run 52's
+  figures from its views and these checks.
 - The project's clock check fails on run 49: register skew 0.491 ns
   against 0.30 (the tree stage balances on placement estimates, and the
   routed spread is wider), macro clock lead 0.233 to 0.814 ns against
@@ -181,10 +187,9 @@ Each stage reruns only when the content of its inputs changes.
   utilization). Area recovery over
   every path with slack fits the band (48.41%) but run 51 then ended
   global route at -0.43 ns (`runs/backend_12.rst`, section 4).
-- Run 49 has no hand-off views and no release run. The integration notes
-  give run 47's insertion delays, port slacks and Liberty margins, and
-  run 47 holds the RTL before the AXI, column-wrap and shot buffer
-  mends.
+- Run 49 has no hand-off views and no release run. Run 52's views were
+  built (record "Run 52 hand-off views against the block's timing"), but
+  run 52 is not signed off.
 - The Liberty timing models carry no on-chip-variation derate, so on run
   47 they read up to 0.27 ns (slow), 0.17 ns (typical) and 0.12 ns (fast)
   optimistic against the flat block at the ports (`runs/views_03.rst`);
