@@ -20,7 +20,7 @@ source flow/be_corners.tcl
 source flow/be_route.tcl
 source flow/be_eco.tcl
 thread_setup
-read_db $out_dir/eco.odb
+read_db $out_dir/eco_setup.odb
 define_corners fast
 foreach lib $fast_libs {
     read_liberty -corner fast $lib
@@ -31,7 +31,7 @@ set ::clock_tree_built 1
 # choose their reference pin from the clock arrivals at the time they are
 # read: without wires the probe of run 25 chose a pin 0.11 ns later than
 # sign-off's.
-read_spef -corner fast $out_dir/eco_fast.spef
+read_spef -corner fast $out_dir/eco_setup_fast.spef
 read_constraints func
 set_routing_layers -signal $min_route-$max_route
 set_dont_use $dont_use
@@ -52,7 +52,7 @@ proc hold_line {title} {
 
 # The fitted wire values are written for both corners together, so new
 # nets take their pins' load alone until they are routed and extracted;
-# every other net keeps the repair stage's extraction.
+# every other net keeps the setup stage's extraction.
 hold_line "repaired block, fast corner alone"
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format summary \
     > $report_dir/eco_hold_before.txt
@@ -60,7 +60,7 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 if {[corner_slack fast min] >= 0} {
     hold_note "no repair: hold met"
     # The copy keeps the old file time, so make would run the stage again
-    file copy -force $out_dir/eco.odb $out_dir/eco_hold.odb
+    file copy -force $out_dir/eco_setup.odb $out_dir/eco_hold.odb
     file mtime $out_dir/eco_hold.odb [clock seconds]
     exit
 }
