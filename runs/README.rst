@@ -72,7 +72,9 @@ clones of commits 0955780 and 449fc08, run 46 a clean clone of the same
 flow with wire-length placement that was stopped after detailed routing,
 trial A run 45's placement without the kept buffers of timing-driven
 placement, and trial B the repair stage on run 45's routed block with a
-0.2 ns margin. Run 47's sign-off 13 setup is +0.000136 ns. Runs 14 to 18
+0.2 ns margin. Run 47's sign-off 13 setup is +0.000136 ns. Run 53 is
+``make signoff`` of commit 66d3985 in run 52's clone, which reused run
+52's stages through the repair stage and added the setup stage. Runs 14 to 18
 estimated with the platform's layer RC, which read sign-off's worst
 paths 1.27 ns optimistic on run 18; run 19 estimates with the values
 fitted to sign-off's extraction. Overflow is that of the global route,
@@ -205,6 +207,8 @@ B          repair stage         +0.08     0          0.04        0         0    
 52         global route         +0.01     0          0.10        0         ..     ..         ..           ..           Run 52
 52         detailed route       -0.21     -0.3       0.04        0         0      ..         ..           ..           Run 52
 52         repair stage         -0.02     -0.0       0.01        0         0      ..         54.58%       ..           Run 52
+53         setup stage          +0.08     0          0.03        0         0      ..         54.58%       ..           Run 53
+53         sign-off 16          +0.078    0          0.033       0         0      1.91       54.58%       1.12, 1.10   Run 53
 =========  ===================  ========  =========  ==========  ========  =====  =========  ===========  ===========  ========================
 
 3 Records
@@ -263,10 +267,12 @@ Run 52: shot buffer behind a macro read                   shot buffer mend, run 
                                                           repair's steps, sign-off not complete
 Run 52 hand-off views against the block's timing          Liberty models against flat timing per port group, corner
                                                           and mode, insertion delay, LEF, changes from run 47
+Run 53: setup stage on the repaired block                 setup and slew on the repair stage's extraction by
+                                                          resizing, run 53, sign-off 16, skew pads' reading
 ========================================================  =========================================================
 
 The picture of the placed cells and macros (``place.png``, run 17) is
 made by ``make picture``, that of the final database without fill
-(``final.png``, run 49) by ``make picture-final``, and the IR map
-(``ir_map.png``, run 49, sign-off 14) by ``make ir-map``; ``ir_map_run18.png`` is the
+(``final.png``, run 53) by ``make picture-final``, and the IR map
+(``ir_map.png``, run 53, sign-off 16) by ``make ir-map``; ``ir_map_run18.png`` is the
 same generator's map of run 18, sign-off 2, which the grid record reads.
