@@ -13,28 +13,30 @@ is fed at ten taps, and two clocks, ``clk`` at 7.27 ns and ``axi_aclk`` at
 (Leerfish-SPL multi-pass splitter) and the interface description
 (Leerfish-SPL interface).
 
-The figures in this description come from run 52's final database. Run
-52 is ``make signoff``
-from a clean clone of commit 6c66701 with 8 threads a stage, which built
-every stage. Its outline, pins, clocks, grid and constraints are those of
-run 49 (record "Runs 49 to 51"). The timing figures of sections 3 to 5
-and 11 are those of sign-off's slack, clocks and electrical checks, run
-on their own on the same database with the same configuration. The
-project's own checks, the hand-off views, their comparison with flat
-timing (record "Run 52 hand-off views against the block's timing"), the
-wire lengths and the scan chain lengths were all taken from that
-database. The drop and the tap currents of section 8 are still those of
-sign-off 14 on run 49, because sign-off 15 had not reported them when
-these notes were written.
+The figures in this description come from run 53 and from sign-off 16,
+the whole sign-off run on its final database. Run 53 is ``make signoff``
+of commit 66d3985 in the clone of run 52, which was ``make signoff`` from
+a clean clone of commit 6c66701 with 8 threads a stage. Run 53 reused
+run 52's stages up to the routed repair stage and ran the setup stage,
+the hold stage, fill, the final reports and the GDS again. The setup
+stage resized two cells, the skew pad ``clkpad_7348751`` from
+``sg13g2_buf_2`` to ``sg13g2_buf_16`` and the driver ``fanout54334``
+from ``sg13g2_buf_1`` to ``sg13g2_buf_4``, and routed four nets again
+(record "Run 53: setup stage on the repaired block"). Its outline,
+pins, clocks, grid and constraints are those of run 49 (record "Runs 49
+to 51"). The timing, clock, electrical and drop figures of sections 3 to
+5, 8 and 11 are those of sign-off 16. The project's own checks, the
+hand-off views, their comparison with flat timing (record "Run 53
+hand-off views against the block's timing"), the wire lengths and the
+scan chain lengths were all taken from the same database.
 
-Sign-off 15 had not ended when these notes were written, so its verdict
-is not given here. Sign-off's slack and electrical checks, run on their
-own on run 52's final database, fail. Setup misses by 0.021 ns at the
-slow corner in the functional mode, and 15 pins exceed their slew limit
-at the slow corner. The project's own clock and utilization checks fail
-on the same database, and the floorplan check fails on the same
-utilization figure. The block is therefore not signed off, by sign-off
-or under the project's requirements. The checks that fail are listed
+Sign-off 16 ended with SIGNOFF PASS. Its 28 checks that apply passed,
+among them slack, clocks, electrical, IR drop, DRC and LVS, and none
+failed.
+The project's own clock and utilization checks fail on the same
+database, and the floorplan check fails on the same utilization figure,
+while the reset and scan checks pass. The block is therefore not signed
+off under the project's requirements. The checks that fail are listed
 with the other open items in section 11.
 
 2 Outline and pins
@@ -52,7 +54,7 @@ The core is inset by 20.16 um in x and 22.68 um in y and measures
 The fifteen SRAM macros stand in five rows of three against the east core
 edge, from x = 662.88 um eastwards. The macro-free west column, 612.7 um
 wide, holds the shot input, the feedthrough, the register file and the AXI
-slave. In the final database of run 52 cells and macros fill 54.58% of
+slave. In the final database of run 53 cells and macros fill 54.58% of
 the core without fill, and 49.10% after placement.
 
 2.2 Pins
@@ -61,7 +63,7 @@ the core without fill, and 49.10% after placement.
 Each signal pin is a rectangle that touches the outline. Pins on the
 north and south edges are on Metal2, 0.24 um wide and 0.84 um deep, at a
 pitch of 0.96 um. Pins on the east and west edges are on Metal3, 0.84 um
-deep and 0.24 um wide, at a pitch of 0.84 um. The pin groups of run 52's
+deep and 0.24 um wide, at a pitch of 0.84 um. The pin groups of run 53's
 final DEF are listed in the following table, with the centre of the first
 and the last pin of each group.
 
@@ -111,12 +113,12 @@ all paths between them checked, and each has its own tree inside the
 block. In scan shift both run at 40 ns.
 
 At the slow corner the ``clk`` pin loads the top-level tree with 143.3 fF
-and the ``axi_aclk`` pin with 26.5 fF (Liberty views of run 52).
+and the ``axi_aclk`` pin with 26.5 fF (Liberty views of run 53).
 
 3.2 Insertion delay
 -------------------
 
-The insertion delays of run 52's final database are listed in the
+The insertion delays of run 53's final database are listed in the
 following table in ns. The sign-off mean is sign-off's clock arrival,
 the mean over each clock's registers of the
 latency midway between early and late, with the kit's extraction
@@ -125,24 +127,23 @@ the derates of the constraints. It counts from the input of the
 ``sg13g2_buf_4`` with which the constraints drive every input, the clock
 pins included. The flat mean is the same mean counted from the pin
 itself, without that driver, from the comparison of the hand-off views
-with flat timing (record "Run 52 hand-off views against the block's
-timing", section 3). The minimum and maximum are the rising-edge
+with flat timing (record "Run 53 hand-off views against the block's
+timing", section 4). The minimum and maximum are the rising-edge
 clock-tree path arcs of the Liberty views, which use the same extraction
 without the derates and without the driver (section 10). The
 port-register skew is the clocks check's largest distance of a port
-register's clock from the sign-off mean (at most 0.5 ns), and it is not
-yet given for run 52.
+register's clock from the sign-off mean (at most 0.5 ns).
 
 ============  ======  ==========  ========  =========  =========  ==================
 Clock         Corner  Mean        Mean      Minimum    Maximum    Port-register skew
                       (sign-off)  (flat)    (Liberty)  (Liberty)  (sign-off)
 ============  ======  ==========  ========  =========  =========  ==================
-``clk``       slow    2.771       2.530     1.799      2.977      ..
-``clk``       typ     1.807       1.679     1.173      2.041      ..
-``clk``       fast    1.254       1.188     0.820      1.479      ..
-``axi_aclk``  slow    2.963       2.893     2.888      2.899      ..
-``axi_aclk``  typ     1.837       1.799     1.795      1.806      ..
-``axi_aclk``  fast    1.233       1.213     1.209      1.220      ..
+``clk``       slow    2.770       2.529     1.799      2.977      0.202
+``clk``       typ     1.806       1.678     1.173      2.041      0.136
+``clk``       fast    1.253       1.187     0.821      1.479      0.102
+``axi_aclk``  slow    2.963       2.893     2.888      2.899      0.007
+``axi_aclk``  typ     1.837       1.799     1.795      1.806      0.007
+``axi_aclk``  fast    1.233       1.213     1.209      1.220      0.006
 ============  ======  ==========  ========  =========  =========  ==================
 
 The two means differ by the driver alone. With the driver the ``clk``
@@ -158,19 +159,22 @@ because it includes the macro clock pins, the earliest of them
 ``g_lane[1].u_lane.u_held_store.u_bank2.u_macro/A_CLK``.
 
 By the sign-off means, the ``axi_aclk`` registers see their clock
-0.192 ns after the mean of the ``clk`` registers at the slow corner,
-0.030 ns after it at the typical corner and 0.020 ns before it at the
-fast corner. The project's clock check on the final database (slow
-corner, the flow's extraction, no derate) reads the ``clk`` registers
-from 2.568 ns to 3.218 ns, a register skew of 0.650 ns, and puts the
-macro clock pins 0.391 to 0.711 ns ahead of the register median
-(median 0.594 ns). The repair stage's setup-driven clock skew step
+0.193 ns after the mean of the ``clk`` registers at the slow corner,
+0.031 ns after it at the typical corner and 0.020 ns before it at the
+fast corner. The latest port register of ``clk`` is
+``g_lane[0].u_lane.u_piece_out.slot_valid[1]``, at 2.97 ns at the slow
+corner. None of the 1,240 port registers of ``clk`` lies more than
+0.5 ns from the mean at any corner. The project's clock check on the
+final database (slow corner, the flow's extraction, no derate) reads the
+``clk`` registers from 2.568 ns to 3.218 ns, a register skew of
+0.650 ns, and puts the macro clock pins 0.389 to 0.709 ns ahead of the
+register median (median 0.592 ns). The repair stage's setup-driven clock skew step
 delayed four registers on purpose, and the check lists them apart,
-0.134 to 0.200 ns after the register median. The rest of the spread
-is that of the trees as built and routed. Sign-off's clocks check,
-which gives the port-register skew and the clock slew, had not ended
-when these notes were written, so those columns and figures are left
-open.
+0.135 to 0.201 ns after the register median. The setup stage's larger
+skew pad ``clkpad_7348751`` brings the 268 registers under it 0.058 ns
+earlier than in run 52, within that spread. The rest of the spread is
+that of the trees as built and routed. Clock slew is at most 101.6 ps at
+the typical corner (limit 150 ps).
 
 The port budgets of section 5 count from the sign-off mean. A top-level
 register that exchanges data with the block must therefore see its clock
@@ -288,9 +292,9 @@ its corner, and they are listed in the following table.
 ============  ======  ====================================================
 Clock         Corner  Reference register in sign-off
 ============  ======  ====================================================
-``clk``       slow    ``g_lane[0].u_lane.u_cut.cut_piece[27]``
-``clk``       typ     ``u_regs.g_pass[2].sf_shift_value[0]``
-``clk``       fast    ``g_lane[3].u_lane.input_data[69]``
+``clk``       slow    ``g_lane[3].u_lane.u_held_store.entry_tag[74]``
+``clk``       typ     ``g_lane[3].u_lane.u_grid.bit_q[20]``
+``clk``       fast    ``u_regs.g_count[1].u_piece_counter.high[13]``
 ``axi_aclk``  slow    ``u_axi_slave.access_address[0]``
 ``axi_aclk``  typ     ``u_axi_slave.access_data[12]``
 ``axi_aclk``  fast    ``u_axi_slave.access_data[16]``
@@ -334,7 +338,7 @@ interface description lists a shift budget of 16 ns for both, which the
 constraints do not apply.
 
 The constraints drive each input with ``sg13g2_buf_4`` and load each
-output with 20 fF. The Liberty views of run 52 give 4.6 to 284.1 fF on
+output with 20 fF. The Liberty views of run 53 give 4.6 to 284.1 fF on
 data inputs at the slow corner, and 0 fF on the eight inputs that no
 register reads (``axi_awaddr[1:0]``, ``axi_araddr[1:0]`` and
 ``axi_wdata[31:28]``). Thirteen ``shot_data`` inputs load more than
@@ -355,27 +359,29 @@ counted.
 ===============================  ===============  ==============
 Ports                            Setup slow (ns)  Hold fast (ns)
 ===============================  ===============  ==============
-``shot_valid``, ``shot_data``    +2.237           +0.034
-``shot_ready``                   +3.202           +0.232
-``piece_ready``                  +0.352           +0.085
-``piece_valid``, ``piece_data``  +2.035           +0.123
-``pchk_in_*``                    +1.912           +0.048
-``pchk_out_*``                   +2.595           +0.231
+``shot_valid``, ``shot_data``    +2.238           +0.033
+``shot_ready``                   +3.201           +0.233
+``piece_ready``                  +0.353           +0.086
+``piece_valid``, ``piece_data``  +2.034           +0.123
+``pchk_in_*``                    +1.913           +0.047
+``pchk_out_*``                   +2.594           +0.231
 AXI inputs                       +3.072           +0.257
 AXI outputs                      +6.108           +0.176
-``scan_in``                      +1.968           +0.118
-``scan_out``                     +2.427           +0.210
-``rst_n``                        +3.847           not timed
+``scan_in``                      +2.000           +0.117
+``scan_out``                     +2.425           +0.210
+``rst_n``                        +3.849           not timed
 ``axi_aresetn``                  +3.360           not timed
 ===============================  ===============  ==============
 
 Every port group meets its budget. ``piece_ready`` has the least setup
-slack, 0.352 ns at the slow corner from ``piece_ready[0]`` to lane 0's
+slack, 0.353 ns at the slow corner from ``piece_ready[0]`` to lane 0's
 output slot 0 (``g_lane[0].u_lane.u_piece_out.slot0_data[73]``), and the
-``pchk_in_*`` inputs follow with 1.912 ns. The worst setup path of the
-whole block at the typical (+1.519 ns) and fast (+2.182 ns) corners
+``pchk_in_*`` inputs follow with 1.913 ns. The worst setup path of the
+whole block at the typical (+1.520 ns) and fast (+2.182 ns) corners
 starts at ``piece_ready[0]``. In shift all data and scan ports meet
-their budgets with at least 19.83 ns of setup slack.
+their budgets with at least 19.83 ns of setup slack, and their hold at
+the fast corner is the same as in the functional mode to the
+picosecond.
 
 6 Pattern-check feedthrough
 ===========================
@@ -389,14 +395,14 @@ cycles and no back-pressure, and a chain of blocks on the bus must
 count those two cycles for this one. A core reset clears both stages, and
 the outputs read zero for two edges after the reset ends.
 
-In run 52's final database the cells of the first stage stand at
+In run 53's final database the cells of the first stage stand at
 y 1512.0 to 1549.8 um and those of the second at y 510.3 to 544.3 um,
 both within x 53.8 to 345.6 um and under the feedthrough pins. The
 three wire segments, from the north pins to the first stage, between the
 stages and from the second stage to the south pins, are about 530 um,
 1,000 um and 530 um long. Inputs and outputs have a budget of 3.3 ns
 (section 5.1). Sign-off met it with 1.91 ns on the inputs and
-2.60 ns on the outputs at the slow corner, and held with 0.05 ns and
+2.59 ns on the outputs at the slow corner, and held with 0.05 ns and
 0.23 ns at the fast corner.
 
 7 Scan
@@ -408,7 +414,7 @@ stages and from the second stage to the south pins, are about 530 um,
 Scan is full. Every flop of the block is on one of eight chains, and chain
 n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains are stitched
 after global placement in a serpentine over horizontal strips of 40 um,
-seven on ``clk`` and one on ``axi_aclk``. Their lengths in run 52's scan
+seven on ``clk`` and one on ``axi_aclk``. Their lengths in run 53's scan
 report are listed in the following table.
 
 =====  ============  ======
@@ -427,7 +433,7 @@ total                13,384
 
 The macros are on no chain. A load of the longest chain takes 1,900 shift
 cycles, 76.0 us at 40 ns. The project's scan check shifted 128 bits
-through each chain of run 52's final netlist and received them as sent,
+through each chain of run 53's final netlist and received them as sent,
 after exactly the number of cycles in the table.
 
 7.2 Modes
@@ -464,23 +470,23 @@ stripes at a pitch of 60 um on TopMetal1 (north-south) and TopMetal2
 of the ring, at sixths of the die width. The taps written by the power
 grid stage, which equal the sources of the sign-off configuration, are
 listed in the following table with the current that each carries in the
-static analysis of section 8.2 (run 49, sign-off 14). Each tap is a 5 um square on
-TopMetal2 centred on its point.
+static analysis of section 8.2 (run 53, sign-off 16). Each tap is a
+5 um square on TopMetal2 centred on its point.
 
-====  =====  ========  ========  ============
-Rail  Edge   x (um)    y (um)    Current (mA)
-====  =====  ========  ========  ============
-VDD   north  515.36    2051.42   50.7
-VDD   north  1546.08   2051.42   54.6
-VDD   north  2576.80   2051.42   53.1
-VDD   south  1030.72   8.68      58.2
-VDD   south  2061.44   8.68      62.2
-VSS   north  1030.72   2044.42   58.3
-VSS   north  2061.44   2044.42   60.7
-VSS   south  515.36    15.68     49.9
-VSS   south  1546.08   15.68     56.2
-VSS   south  2576.80   15.68     53.8
-====  =====  ========  ========  ============
+====  =====  =======  =======  ============
+Rail  Edge   x (um)   y (um)   Current (mA)
+====  =====  =======  =======  ============
+VDD   north  515.36   2051.42  50.7
+VDD   north  1546.08  2051.42  54.3
+VDD   north  2576.80  2051.42  52.8
+VDD   south  1030.72  8.68     57.7
+VDD   south  2061.44  8.68     62.0
+VSS   north  1030.72  2044.42  58.1
+VSS   north  2061.44  2044.42  60.4
+VSS   south  515.36   15.68    49.4
+VSS   south  1546.08  15.68    55.9
+VSS   south  2576.80  15.68    53.7
+====  =====  =======  =======  ============
 
 The top-level grid must connect at these points. Sign-off computed the
 drop with ideal supplies at these ten points, so a connection elsewhere,
@@ -489,39 +495,38 @@ or at fewer of them, is not covered by the figures of section 8.2.
 8.2 Static drop
 ---------------
 
-The static drop of run 49's final database in sign-off 14 is listed in
-the following table. Run 52 has the same grid and taps, and its own drop
-in sign-off 15 was not yet reported when these figures were taken. The
-power is that of the ``+test=virus`` workload at the typical corner over
-its traffic, from the first shot offered to the last piece sent,
-334.8 mW, of which 112.4 mW is clock power and 101.5 mW macro power. The
-limit of 2% at 1.25 times the power-virus power is held as 1.6% at that
-power, because static drop is linear in current.
+The static drop of run 53's final database in sign-off 16 is listed in
+the following table. The power is that of the ``+test=virus`` workload
+at the typical corner over its traffic, from the first shot offered to
+the last piece sent, 332.9 mW, of which 109.7 mW is clock power and
+101.5 mW macro power. The limit of 2% at 1.25 times the power-virus
+power is held as 1.6% at that power, because static drop is linear in
+current.
 
-====  ========  ===========  =========  ==================================================
-Rail  Drop (%)  Drop (mV)    Limit (%)  Worst point (um)
-====  ========  ===========  =========  ==================================================
-VDD   1.132     13.6         1.6        2638.32, 683.67 (clock buffer
-                                        ``clkbuf_leaf_155_clk``)
-VSS   1.097     13.2         1.6        1448.88, 1194.09 (clock buffer
-                                        ``clkbuf_5_13_0_clk``)
-====  ========  ===========  =========  ==================================================
+====  ========  =========  =========  ======================================================================
+Rail  Drop (%)  Drop (mV)  Limit (%)  Worst point (um)
+====  ========  =========  =========  ======================================================================
+VDD   1.122     13.5       1.6        2133.84, 660.99 (clock buffer
+                                      ``clkbuf_1_1__f_g_lane[2].u_lane.u_held_store.delay1_clock_clone511``)
+VSS   1.099     13.2       1.6        153.36, 1512.39 (clock buffer
+                                      ``clkbuf_leaf_229_clk_regs``)
+====  ========  =========  =========  ======================================================================
 
-The worst points lie 888 um (VDD) and 948 um (VSS) from the nearest tap
-of their rail. Scaled to 1.25 times the power, the drop is 1.415% on VDD
-and 1.371% on VSS against the 2% of the requirement. VDD keeps 7.0 mV of
-margin there, and it reaches the limit at 41% more power than the
-workload gives. Each rail carries 279.0 mA in all (334.8 mW at 1.20 V),
-and a single tap carries 49.9 to 62.2 mA (section 8.1). Electromigration
-against a limit and dynamic drop are not yet measured. The grid, its
-taps and its method are described in the power grid description
-(Leerfish-SPL power grid).
+The worst points lie 656 um (VDD) and 1,026 um (VSS) from the nearest
+tap of their rail. Scaled to 1.25 times the power, the drop is 1.403% on
+VDD and 1.373% on VSS against the 2% of the requirement. VDD keeps
+7.2 mV of margin there, and it reaches the limit at 43% more power than
+the workload gives. Each rail carries 277.4 mA in all (332.9 mW at
+1.20 V), and a single tap carries 49.4 to 62.0 mA (section 8.1).
+Electromigration against a limit and dynamic drop are not yet measured.
+The grid, its taps and its method are described in the power grid
+description (Leerfish-SPL power grid).
 
 9 Layers
 ========
 
 The block uses all seven metal layers of the kit as listed in the following
-table, with the signal wire of run 52's final database.
+table, with the signal wire of run 53's final database.
 
 =========  ================================================  ========
 Layer      Use in the block                                  Signal
@@ -541,7 +546,7 @@ Signals route on Metal2 to Metal5. The macros block Metal1 to Metal4, so
 over a macro row a signal runs east-west on Metal5, and north-south wires
 use the west column or the channels between the macros.
 
-No layer is left free over the block. The abstract LEF of run 52's final
+No layer is left free over the block. The abstract LEF of run 53's final
 database carries an obstruction over the whole outline on all seven layers
 from Metal1 to TopMetal2, because it is written with the occupied layers
 bloated, so top-level wires must route around the block. The LEF draws the
@@ -555,7 +560,7 @@ views from the flow's final database to ``build/flow/views``. It needs
 ``build/flow/final.gds`` and runs after ``make signoff``, which builds
 the back end and runs sign-off and the project's own checks. ``make
 signoff`` ends with an error when sign-off fails or one of the own
-checks fails, as the clock and utilization checks do on run 52's final
+checks fails, as the clock and utilization checks do on run 53's final
 database (section 11), so the views are made by a second command rather
 than as a second goal of the same make:
 
@@ -567,7 +572,7 @@ than as a second goal of the same make:
 Each view is written in an OpenROAD session of its own (``VIEW`` set to
 ``abstract``, ``slow``, ``typ`` or ``fast``), because with several corners
 loaded the fast model would take the slow clock-to-output. The views of
-run 52's final database took about 12 minutes. They are listed in the
+run 53's final database took about 13 minutes. They are listed in the
 following table.
 
 ===============================  ===============================================
@@ -577,7 +582,7 @@ File                             Content
 ``leerfish_spl.lef``             abstract, SIZE 3092.16 BY 2061.36, CLASS BLOCK,
                                  908 signal pins, VDD and VSS, obstructions on
                                  all layers
-``leerfish_spl.v``               final netlist, 327,886 instances with fill
+``leerfish_spl.v``               final netlist, 327,882 instances with fill
 ``leerfish_spl_func.sdc``        functional constraints, written after the
                                  clock trees
 ``leerfish_spl_shift.sdc``       shift constraints, written the same way
@@ -587,7 +592,7 @@ File                             Content
 ``_typ.lib``, ``_fast.lib``      corner
 ===============================  ===============================================
 
-The GDS in the views of run 52 equals the flow's
+The GDS in the views of run 53 equals the flow's
 ``build/flow/final.gds`` byte for byte. The corners take the cell
 libraries at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The kit's
 macro library has no fast corner at -40 C, so the fast model uses the
@@ -604,19 +609,19 @@ the following points.
 - The SDC views name a register inside the block as the reference of each
   port delay, so they apply only together with the netlist. They are
   written in one session at the slow corner without parasitics, and name
-  ``g_lane[0].u_lane.u_held_store.middle_piece[81]`` for ``clk`` and
+  ``g_lane[1].u_lane.u_cut.context_next[13]`` for ``clk`` and
   ``u_axi_slave.access_address[4]`` for ``axi_aclk``. With sign-off's
-  extraction the ``clk`` register sees its clock 0.162 ns (slow),
-  0.121 ns (typical) and 0.095 ns (fast) before the mean arrival, and
+  extraction the ``clk`` register sees its clock 0.029 ns (slow),
+  0.025 ns (typical) and 0.023 ns (fast) before the mean arrival, and
   the ``axi_aclk`` register lies within 0.001 ns of it. With the Liberty
   models the same budgets count from the mean arrival of section 3.2.
-- The Liberty area of 5,711,966.0 um2 is not the outline area of
+- The Liberty area of 5,711,966.5 um2 is not the outline area of
   6,374,054.9 um2. The floorplan takes the size from the LEF.
 
 The model writer leaves out the derates of the constraints (0.95 early and
 1.05 late), so the Liberty models hold the block's timing without on-chip
-variation. They were compared with flat timing of run 52's final database
-per port group and corner (record "Run 52 hand-off views against the
+variation. They were compared with flat timing of run 53's final database
+per port group and corner (record "Run 53 hand-off views against the
 block's timing", section 2). Without the derates every setup and hold
 figure of the inputs equals the model's to the picosecond, and the
 outputs arrive 5 to 36 ps later in the flat block than in the models.
@@ -638,7 +643,7 @@ Ports              Clock         Figure  Slow  Typical  Fast
 ``shot_*``         ``clk``       max     +190  +120     +81
 ``shot_*``         ``clk``       min     -153  -99      -69
 ``piece_*``        ``clk``       setup   +228  +138     +86
-``piece_*``        ``clk``       hold    +151  +99      +73
+``piece_*``        ``clk``       hold    +151  +99      +72
 ``piece_*``        ``clk``       max     +214  +136     +92
 ``piece_*``        ``clk``       min     -130  -86      -61
 ``pchk_in_*``      ``clk``       setup   +182  +117     +80
@@ -653,7 +658,7 @@ Ports              Clock         Figure  Slow  Typical  Fast
 ``scan_*``         ``axi_aclk``  hold    +191  +118     +79
 ``scan_*``         ``axi_aclk``  max     +202  +124     +81
 ``scan_*``         ``axi_aclk``  min     -163  -102     -69
-``scan_*``         ``clk``       setup   +184  +118     +82
+``scan_*``         ``clk``       setup   +183  +118     +82
 ``scan_*``         ``clk``       hold    +149  +96      +66
 ``scan_*``         ``clk``       max     +225  +145     +99
 ``scan_*``         ``clk``       min     -159  -105     -74
@@ -667,52 +672,43 @@ the block's ports the margin of its group in the table, and at least
 the fast corner where it keeps one margin
 for all ports. Otherwise the block must be timed flat at the top level,
 with the netlist, the SPEF of the corner and the SDC of the mode, which
-carries the derates. No model describes the shift mode. On run 47 the
-scan ports read the same figures in shift as in the functional mode to
-within 1 ps, so a top-level shift check can use the functional models
-for them with the same margins. The shift comparison of run 52 had not
-ended when these notes were written. How a top-level tool's own derate acts on the models
-was not checked.
+carries the derates. No model describes the shift mode. On run 53 the
+scan ports, and every other port apart from the two resets, read the
+same flat figures in shift as in the functional mode to within 1 ps at
+every corner, so a top-level shift check can use the functional models
+for the scan ports with the same margins (record "Run 53 hand-off views
+against the block's timing", section 3). How a top-level tool's own
+derate acts on the models was not checked.
 
 11 Open items
 =============
 
-Sign-off 15 had not ended when these notes were written, so its verdict
-line, its layout checks and its drop are not given here. The figures
-below are those of its timing checks, run on their own on the same
-database.
-
-Setup misses in the functional mode at the slow corner by 0.021 ns
-(slack -0.020535 ns), from ``g_lane[1].u_lane.u_grid.mask_q[4]`` to
-``g_lane[1].u_lane.u_grid.cross_x`` in lane 1's grid stage. A second
-endpoint of the same stage, ``delta_x[22]``, misses by 0.003 ns, and no
-other endpoint fails. The flow's own extraction read -0.02 ns in the
-final stage of run 52. The typical (+1.519 ns) and fast (+2.182 ns)
-corners and the shift mode (+1.750 ns at the slow corner) pass.
-Hold passes at every corner, by 0.014 ns at the slow corner and
-0.033 ns at the fast corner. Recovery has 2.175 ns of
-slack in the functional mode at the slow corner. Sign-off's electrical check fails on
-slew at the slow corner in both modes. Fifteen pins exceed their limit,
-the worst ``fanout45410/A`` and the antenna diode ``ANTENNA_373`` on the
-same net at 2.53 ns against 2.507 ns.
-DRC runs the kit's main rules without the
-extra rules and without density, and DRC and LVS do not look inside the
-macros.
+Sign-off 16 passes every check on run 53's final database. Setup passes
+with 0.078 ns of slack (0.077757 ns) at the slow corner in the
+functional mode, on the path from ``g_lane[1].u_lane.u_grid.mask_q[4]`` to
+``g_lane[1].u_lane.u_grid.cross_x`` in lane 1's grid stage that missed
+by 0.021 ns in run 52. The flow's own extraction read 0.08 ns in the
+final stage. The typical (+1.520 ns) and fast (+2.182 ns) corners and the
+shift mode (+1.750 ns at the slow corner) pass. Hold passes at every
+corner, by 0.075 ns at the slow corner and 0.033 ns at the fast corner.
+Recovery has 2.175 ns of slack in the functional mode at the slow
+corner. No pin exceeds its slew or capacitance limit. The worst slew at
+the slow corner is 0.532 ns against 0.595 ns on
+``g_lane[1].u_lane.u_held_store.u_bank1.u_macro/A_DIN[23]``, and the
+worst load is 13.4 fF against 64 fF on that macro's ``B_DOUT[30]``. DRC
+runs the kit's main rules without the extra rules and without density,
+and DRC and LVS do not look inside the macros.
 
 The items that stand open are listed in the following table with the
-figures of run 52.
+figures of run 53.
 
 ==================  =======================================================================
 Item                Figure
 ==================  =======================================================================
-setup               -0.021 ns at the slow corner in the functional mode, on two endpoints
-                    of lane 1's grid stage, so sign-off's slack check fails
-slew, slow corner   15 pins over their limit, worst 2.53 ns against 2.507 ns on
-                    ``fanout45410/A``, so sign-off's electrical check fails
 own clock check     fails on three figures (slow corner, the flow's extraction, no
                     derate). The register skew of ``clk`` is 0.650 ns (2.568 to 3.218 ns)
                     against the own target of 0.30 ns. The macro clock pins lead the
-                    register median by 0.391 to 0.711 ns against 0.50 ± 0.15 ns. The
+                    register median by 0.389 to 0.709 ns against 0.50 ± 0.15 ns. The
                     clock net ``clknet_clk_macro_column_2`` drives 13 pins against 8
                     (clock buffers and antenna diodes together).
 placed utilization  49.10% against the own band of 46% ± 2.5%, 0.60 points over, so the
@@ -721,15 +717,12 @@ placed utilization  49.10% against the own band of 46% ± 2.5%, 0.60 points over
                     diodes 0.15 points over placement).
 Liberty models      no derates, so up to 0.31 ns (slow), 0.19 ns (typical) and 0.13 ns
                     (fast) optimistic at the ports (section 10)
-sign-off 15         not ended when these notes were written, so its verdict, its layout
-                    checks (antenna, routing, DRC, LVS) and its drop are not given;
-                    section 8 gives sign-off 14's drop on run 49 (1.132% and 1.097%)
 ==================  =======================================================================
 
 The floorplan check stops at its utilization failure, so ``make
-signoff`` does not run the tap check after it. The tap check passes on
-run 52's taps when run on its own. Of the other own checks, the reset
-and scan checks pass.
+signoff`` does not run the tap check after it. The taps of run 53 are
+those of run 52, on which the tap check passes when run on its own. The
+reset and scan checks pass, and so do the self-tests of the own checks.
 
 Electromigration, dynamic drop, the timing of a scan capture cycle and a
 full report of the paths between the two clocks are not yet measured.

@@ -267,6 +267,9 @@ Run 52: shot buffer behind a macro read                   shot buffer mend, run 
                                                           repair's steps, sign-off not complete
 Run 52 hand-off views against the block's timing          Liberty models against flat timing per port group, corner
                                                           and mode, insertion delay, LEF, changes from run 47
+Run 53 hand-off views against the block's timing          Liberty models against flat timing per port group, corner
+                                                          and mode, the shift mode compared, insertion delay, LEF,
+                                                          changes from run 52
 Run 53: setup stage on the repaired block                 setup and slew on the repair stage's extraction by
                                                           resizing, run 53, sign-off 16, skew pads' reading
 ========================================================  =========================================================
