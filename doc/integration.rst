@@ -720,9 +720,11 @@ Liberty models      no derates, so up to 0.31 ns (slow), 0.19 ns (typical) and 0
 ==================  =======================================================================
 
 The floorplan check stops at its utilization failure, so ``make
-signoff`` does not run the tap check after it. The taps of run 53 are
-those of run 52, on which the tap check passes when run on its own. The
-reset and scan checks pass, and so do the self-tests of the own checks.
+signoff`` does not run the tap check after it. Run on its own on run
+53's tap file, the tap check passes. The reset and scan checks pass, and
+so do the self-tests of the reset, scan, clock and utilization checks.
+The floorplan check's self-test fails, since its clean copy carries the
+same placed utilization.
 
 Electromigration, dynamic drop, the timing of a scan capture cycle and a
 full report of the paths between the two clocks are not yet measured.

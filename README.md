@@ -172,14 +172,14 @@ Each stage reruns only when the content of its inputs changes.
   reading of -3.67 ns after its skew pads, against 0.00 ns in
   `report_checks` in the same session, was not traced to its endpoints
   (record "Run 53: setup stage on the repaired block", section 5).
-- Run 53's views were built and compared with flat timing (record "Run
-  53 hand-off views against the block's timing"), but no release run was
-  made on run 53.
+- Run 53's views were built and compared with flat timing in both modes
+  (record "Run 53 hand-off views against the block's timing"), but no
+  release run was made on run 53.
 - The Liberty timing models carry no on-chip-variation derate, so they
   read up to 0.31 ns (slow), 0.19 ns (typical) and 0.13 ns (fast)
-  optimistic against the flat block at the ports on run 52 (record "Run
-  52 hand-off views against the block's timing"); the top level must time the block flat with its
-  netlist and SPEF, or keep those margins at the ports.
+  optimistic against the flat block at the ports on run 53 (Leerfish-SPL
+  integration, section 10). The top level must time the block flat with
+  its netlist and SPEF, or keep those margins at the ports.
 - The bench's read withdrawn in an AXI reset passes on the RTL before the
   handshake mend too, since a withdrawn read changed nothing visible at
   the ports; only the withdrawn write shows the defect.
