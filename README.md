@@ -34,7 +34,7 @@ run 53.
 
 ## Targets and results
 
-Figures are from run 53 and sign-off 16 unless the row names another run. Run 53's stages up to the routed repair are those of run 52.
+Figures are from run 53 (`make signoff` of commit 66d3985) and sign-off 16 unless the row names another run. Run 53's stages up to the routed repair are those of run 52.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
